@@ -50,10 +50,13 @@ three ``ring_clk`` cycles later.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-- ``rst_n`` must stay low for at least 20 ns. That covers three ``clk`` cycles
-  of synchronizer, six cycles for the lookup pipeline to drain, and four
-  ``ring_clk`` cycles (20 ns) for the ring node to see the reset through its own
-  two-flop synchronizer, which takes up to three cycles, plus one cycle to act.
+- ``rst_n`` must stay low for at least 20 ns. The lookup pipeline needs the
+  synchronized reset for six ``clk`` cycles to drain, which a pulse of 7 ns
+  at the pin gives. The ring node must see the core busy: the busy flag is
+  set one cycle after the synchronized reset and held through the 256-cycle
+  clear that follows, and the node's own synchronizer takes up to three
+  ``ring_clk`` cycles (15 ns). A 20 ns pulse covers both, with the clear
+  keeping the flag high long after the pulse has ended.
 - ``ring_rst_n`` must stay low for at least four ``ring_clk`` cycles (20 ns):
   three to pass the synchronizer and one for the node to clear its state.
 - The two resets may be applied together, in either order, and may overlap in
@@ -126,8 +129,9 @@ Frame streams
 - A frame starts with a 14-byte Ethernet header: destination MAC in bytes 0
   to 5, source MAC in bytes 6 to 11, EtherType in bytes 12 and 13. The
   classifier has removed the VLAN tags.
-- A frame is at most 2,048 bytes (64 beats). A longer one is dropped
-  whole and counted in DROP_OVERSIZE.
+- A received frame is at most 2,048 bytes (64 beats). A longer one is
+  dropped whole and counted in DROP_OVERSIZE. Insertion can make a frame on
+  ``m_axis`` up to 47 bytes longer (2,095 bytes).
 - Frames leave in the order in which they arrived, but for dropped ones.
 - ``s_axis_tready`` is low while neither of the two frame buffers is free.
   A third frame arriving with both buffers full waits on ``s_axis`` and is not
@@ -476,7 +480,7 @@ read data 0 and change nothing.
      - STATUS
      - RO
      - 0
-     - [0] CLEARING, [8:4] stash entries in use, [16:12] parked entries
+     - [8:4] stash entries in use, [16:12] parked entries
    * - 0x003
      - PRESCALE_LO
      - RW

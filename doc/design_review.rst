@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Rows DR1 to DR12 come from
+the first round and SR1 to SR3 from a second reading of the plan. Each row
+gives the case that failed, the fix now in the plan or the specification, and
+the bench run, model or flow check that covers it. Bench runs are named by
+their plusargs. Flow checks marked as not yet run wait for the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A key parked in the stash survives its Release, is written back later
+       and is never aged. Two stash copies of one key let the older overwrite
+       a renewal.
+     - high
+     - One stash entry per key. Every operation is matched against the stash,
+       a remove clears a matching entry even with its write in flight, a
+       victim already pending is dropped, and each sweep step checks one
+       entry.
+     - ``model/binding_messages.m``, ``model/binding_pipeline.m``,
+       ``test=table_full``, ``test=aging``
+   * - DR2
+     - With every entry taken, a kick has no entry for its victim, and the
+       entry being written is freed only three cycles later. Learning stops.
+     - high
+     - One entry is always kept free for a victim, so a new key takes an
+       entry only when two are free.
+     - ``model/binding_messages.m`` (deadlock), ``model/binding_pipeline.m``,
+       ``test=table_full``
+   * - DR3
+     - A learn needs at least 16 cycles and a Reply passes in about 14, so a
+       burst of Replies fills the stash and learns are refused by rate.
+     - high
+     - The frame waits for its learn and the path back-pressures ``s_axis``.
+       A new key is refused only when parked entries hold the stash.
+     - ``test=table_full``
+   * - DR4
+     - A one-sided reset of the toggle handshake lost a write or ran an
+       access that was never issued.
+     - high
+     - Four-phase level handshake idle at the reset values, the core's reset
+       state synchronized into ``ring_clk``, ERROR while the core is in reset,
+       an open write applied at most once.
+     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``
+   * - DR5
+     - The clock budget reached 357 ps with OCV, and gated sinks one ICG stage
+       deeper than free ones broke the skew limit.
+     - high
+     - Every sink at the same depth, every gated net listed to the tree
+       builder, port registers ungated, 310 ps budget (326 ps with OCV).
+     - clock-tree insertion and skew check of the first full pass, in both
+       builds (not yet run)
+   * - DR6
+     - A renewal of a bound key was refused when parked entries filled the
+       stash.
+     - medium
+     - A key found in the table is written in place and needs no entry.
+     - ``test=table_full``
+   * - DR7
+     - The lease clamp evicted infinite leases, and a 7-day lease needed a
+       tick beyond a 32-bit prescaler.
+     - medium
+     - Never-expires bit, 36-bit prescaler, and the tick rule in the
+       specification.
+     - ``test=aging``
+   * - DR8
+     - Back-to-back lookups overwrote the read data before the cycle 5
+       address select, so a lookup returned its successor's address.
+     - medium
+     - Slot addresses and the matching stash address are registered with the
+       hit vector in cycle 4.
+     - ``model/binding_pipeline.m``, ``test=visibility``
+   * - DR9
+     - A core reset lost accepted lookups, and the rest of a cut frame was
+       taken as a new frame.
+     - medium
+     - Accepted lookups drain as misses, ``sg_req_ready`` falls with the
+       synchronized reset, and both streams carry ``sof``.
+     - ``test=reset_core``, ``test=backpressure``
+   * - DR10
+     - The stock dont-use list mapped flops to ``DFFHQx4``, which has no scan
+       twin.
+     - medium
+     - ``DFFHQx4`` is added to the dont-use list in the frozen build.
+     - synthesis cell report and the scan swap (not yet run), scan shift
+       simulation
+   * - DR11
+     - A Remote-ID write during traffic tore a frame's option 82 and its
+       checksum.
+     - low
+     - Settings latched per frame at the start of its walk, multi-word
+       settings committed from a shadow copy.
+     - ``test=ring``
+   * - DR12
+     - A clear through the one-in-eight arbiter would take 2,048 cycles.
+     - low
+     - The clear uses every cycle (256) with ``sg_req_ready`` low, and the
+       throughput window starts after it.
+     - ``test=reset_core``, ``test=workload``
+   * - SR1
+     - A renewal that updates a stash entry after its table write has taken
+       the data is lost when the entry is freed, so the table keeps the old
+       address and expiry and aging later evicts a live lease.
+     - high
+     - An entry updated while inserting or draining goes back to pending and
+       is written again. It is freed only when the table holds its latest
+       contents.
+     - ``test=aging``
+   * - SR2
+     - A Release of a new address still held in the stash clears that entry
+       but leaves the old table copy, which then hits again with the old
+       address.
+     - high
+     - A remove that matches a stash entry also invalidates every table copy
+       of that key, whatever its address.
+     - ``test=table_full``
+   * - SR3
+     - A Reply that withdraws an address (valid lifetime 0) beside a new one
+       was learned from whichever IAADDR the parser took, possibly the
+       withdrawn one.
+     - medium
+     - Learn from the first IAADDR with a non-zero valid lifetime. When all
+       are zero, remove the binding that matches one of the first two.
+     - ``test=dhcpv6``
