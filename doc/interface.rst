@@ -445,6 +445,12 @@ and a data word.
   clearing is answered in place (the response takes the command's two slots)
   with STATUS ERROR, and one that arrives while an access is still open with
   STATUS BUSY.
+- The data word of a response is the read data of an OK read, and the
+  written data of an OK write. ERROR and BUSY responses carry the written
+  data for a write and 0 for a read. DECODE responses carry 0.
+- After a ring reset the node forwards words unchanged, and takes no command
+  until it has seen one idle slot, so a data word of a frame cut by the reset
+  is never read as a header.
 - The ring master keeps one command outstanding and, after each response,
   waits at least 8 ``ring_clk`` cycles before it sends the next command to
   the same engine.
@@ -485,7 +491,8 @@ read data 0 and change nothing.
      - PRESCALE_LO
      - RW
      - 0x3B9A_C9FF
-     - PRESCALE [31:0], held in a shadow until PRESCALE_HI is written
+     - PRESCALE [31:0], held in a shadow until PRESCALE_HI is written; a
+       read returns the shadow
    * - 0x004
      - PRESCALE_HI
      - RW
