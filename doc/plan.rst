@@ -145,8 +145,8 @@ lookup overwrites the cycle 3 data registers one cycle later.
 Maintenance (learner, aging and the clear) takes all four banks for one cycle.
 The arbiter offers maintenance one fixed cycle in every eight, and
 ``sg_req_ready`` is low exactly in the cycles whose lookups would read the
-macros in a granted slot, three cycles ahead of it. Aging has priority over
-learning for a slot, because its sweep runs at a fixed rate. The clear after a
+macros in a granted slot, three cycles ahead of it. When aging and the
+learner both want a slot, they take turns, so neither can starve the other. The clear after a
 core reset ignores the arbiter and writes one bucket address a cycle.
 
 Learner and stash
