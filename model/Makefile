@@ -8,13 +8,14 @@ CC = cc -O2 -mcx16
 # run NAME SOURCE SED-SCRIPT: generate, compile and check one size or variant
 define run
 	@mkdir -p $(BUILD)
-	sed -e '$(3)' $(2) > $(BUILD)/$(1).m
-	$(RUMUR) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
-	$(CC) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
-	( time timeout $(LIMIT) $(BUILD)/$(1) ) > $(BUILD)/$(1).log 2>&1; \
+	@echo '$(1)'
+	@sed -e '$(3)' $(2) > $(BUILD)/$(1).m
+	@$(RUMUR) --quiet --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	@$(CC) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+	@( time timeout $(LIMIT) $(BUILD)/$(1) ) > $(BUILD)/$(1).log 2>&1; \
 	status=$$?; \
 	grep -A 3 'error trace for the error' $(BUILD)/$(1).log | sed -n 3p; \
-	grep -A 1 'State Space Explored' $(BUILD)/$(1).log | tail -1; \
+	grep -A 2 'State Space Explored' $(BUILD)/$(1).log | tail -1; \
 	grep elapsed $(BUILD)/$(1).log; \
 	test $$status -eq 0 || { echo "$(1): failed (status $$status)"; exit 1; }
 endef
@@ -22,10 +23,11 @@ endef
 # expect NAME SOURCE SED-SCRIPT MESSAGE: the variant must fail with MESSAGE
 define expect
 	@mkdir -p $(BUILD)
-	sed -e '$(3)' $(2) > $(BUILD)/$(1).m
-	$(RUMUR) --output $(BUILD)/$(1).c $(BUILD)/$(1).m
-	$(CC) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
-	( time timeout $(LIMIT) $(BUILD)/$(1) ) > $(BUILD)/$(1).log 2>&1; \
+	@echo '$(1)'
+	@sed -e '$(3)' $(2) > $(BUILD)/$(1).m
+	@$(RUMUR) --quiet --output $(BUILD)/$(1).c $(BUILD)/$(1).m
+	@$(CC) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
+	@( time timeout $(LIMIT) $(BUILD)/$(1) ) > $(BUILD)/$(1).log 2>&1; \
 	status=$$?; \
 	test $$status -ne 124 || { echo "$(1): time-out"; exit 1; }; \
 	grep -A 3 'error trace for the error' $(BUILD)/$(1).log | grep -q '$(4)' || \

@@ -11,7 +11,7 @@ const
 -- RULE CHOICES
 -- Each flag is true for the rule as fixed and false for the rule as first
 -- written, which reproduces the finding of the same name.
-  RECHECK_STASH: true;        -- learn and remove match the stash again on their read data
+  RECHECK_STASH: true;        -- a learn matches the stash again on its read data
   UPDATE_WINS: true;          -- an update during an entry's table write keeps it pending
   SWEEP_CLEARS_COPY: true;    -- aging a stash entry out also invalidates its table copy
   CLEAR_WITH_WRITE: true;     -- a remove clears its stash entry when its write is done
@@ -60,7 +60,7 @@ type
     bucket: array [way_t] of bucket_t;
     enable: enable_t;
     data: pair_t;
-    clear_entry: entry_t;            -- stash entry cleared in the same cycle as the write
+    clear_entry: entry_t;       -- stash entry cleared in the same cycle as the write
     clear_key: key_t;
   end;
 
@@ -127,6 +127,7 @@ var
   end;
   unresolved: boolean;
   refused: boolean;
+  kick_waited: boolean;
 
 -- HASHES
 function hash(w: way_t; k: key_t): bucket_t;
@@ -261,7 +262,7 @@ begin
   undefine learner_addr;
 end;
 
--- Learn of a key held in the stash: update the entry and resolve at once.
+-- LEARN OF A KEY IN THE STASH
 function learn_in_stash(): boolean;
 begin
   for e: entry_t do
@@ -338,6 +339,7 @@ begin
   endfor;
   unresolved := false;
   refused := false;
+  kick_waited := false;
 end;
 
 -- FRAME PATH
@@ -389,7 +391,7 @@ rule "learner takes request"
 
   learner := L_TABLE;
   if learner_op = LEARN then
-    if learn_in_stash() then endif;
+    if learn_in_stash() then return; endif;
   endif;
 endrule;
 
@@ -629,12 +631,12 @@ begin
       endif;
     endif;
   endfor;
-  -- A retiring entry is released within RETIRE_DELAY cycles, so the kick waits for it.
+  -- A retiring entry is released three cycles after its write, so the kick waits for it.
   if !placed & free_entries() = 0 then
     if !exists f: entry_t do stash[f].state = RETIRING endexists then
       error "kick found no free stash entry for its victim";
     endif;
-    cover "kick waits for a retiring entry" true;
+    kick_waited := true;
     insert_done();
     return;
   endif;
@@ -978,9 +980,13 @@ invariant "lookup returns the latest resolved binding"
 liveness "every request is resolved"
   !fp_busy;
 
--- Refusal needs a fourth key, so only the four-key size checks it.
+-- Refusal and a kick that waits need a fourth key, so only the four-key size
+-- checks them.
 cover "refusal"
   KEYS = 3 | refused;
+
+cover "kick waits for a retiring entry"
+  KEYS = 3 | kick_waited;
 
 cover "renewal of a retiring entry"
   exists e: entry_t do stash[e].state = PENDING & has_table_copy(e) endexists;

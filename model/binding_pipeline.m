@@ -6,7 +6,7 @@ const
   STASH_DEPTH: 2;
   KICK_LIMIT: 1;
   PERIOD: 4;                  -- maintenance macro slot every PERIOD cycles
-  REQUESTS: 3;                -- learns and removes sent by the frame path
+  REQUESTS: 2;                -- learns and removes sent by the frame path
 
 -- RULE CHOICES
   RETIRE_DELAY: 3;            -- cycles from an entry's table write to its release
@@ -370,7 +370,7 @@ begin
   write_enable[write_way] := true;
 end;
 
-startstate
+procedure reset();
 begin
   phase := 0;
   for w: way_t do
@@ -401,6 +401,32 @@ begin
   endfor;
 end;
 
+startstate "empty table"
+begin
+  reset();
+end;
+
+-- Both cells full and a third key waiting in the stash, so that a renewal
+-- and a remove still fit in the request budget.
+startstate "full table"
+begin
+  reset();
+  table[0].valid := true;
+  table[0].key := 2;
+  table[0].addr := 1;
+  table[1].valid := true;
+  table[1].key := 0;
+  table[1].addr := 1;
+  stash[0].state := PENDING;
+  stash[0].key := 1;
+  stash[0].addr := 1;
+  stash[0].kicks := 0;
+  stash[0].updated := false;
+  ghost[0] := 1;
+  ghost[1] := 1;
+  ghost[2] := 1;
+end;
+
 -- ONE CLOCK EDGE
 ruleset lookup: 0..KEYS; choice: choice_t do
   rule "clock"
@@ -420,7 +446,7 @@ ruleset lookup: 0..KEYS; choice: choice_t do
     slot := phase = 0;
     data := rd_out;
 
-    -- response, cycle 6
+    -- address select, cycle 5
     undefine next6;
     next6.valid := s5.valid;
     if s5.valid then
@@ -520,7 +546,7 @@ ruleset lookup: 0..KEYS; choice: choice_t do
       fp_addr := (choice - 1) % ADDRS;
       learner := L_TABLE;
       if fp_op = LEARN then
-        if learn_in_stash(fresh) then endif;
+        found := learn_in_stash(fresh);
       endif;
     endif;
 
