@@ -77,8 +77,8 @@ Core reset alone
   and stash are emptied.
 - After the synchronized reset is released, the table is cleared by writing
   all 256 bucket addresses, one a cycle, in 256 consecutive cycles.
-  ``sg_req_ready`` rises in the cycle after the clear ends. ``s_axis_tready``
-  rises at the same time.
+  ``sg_req_ready`` rises in the cycle after the clear ends, and
+  ``s_axis_tready`` two cycles after ``sg_req_ready``.
 - The ring keeps forwarding words. A command addressed to this engine while
   its core is in reset, or clearing, is answered at once with status ERROR.
 

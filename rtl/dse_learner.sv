@@ -34,6 +34,7 @@ module dse_learner (
   // stash compare of the lookup, stage 4
   input  dse_pkg::key_t               probe_key,
   output logic                        probe_hit,
+  output logic                        probe_removed,
   output dse_pkg::addr_t              probe_addr,
 
   // aging
@@ -53,11 +54,12 @@ module dse_learner (
   localparam int INDEX_BITS = STASH_INDEX_BITS;
   localparam int KICK_BITS = $clog2(KICK_LIMIT + 1);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FREE,
     PENDING,
     RETIRING,
-    PARKED
+    PARKED,
+    REMOVED
   } entry_state_t;
 
   typedef enum logic [3:0] {
@@ -74,8 +76,7 @@ module dse_learner (
     VICTIM_CMP,
     VICTIM_PUT,
     WRITE,
-    WRITE_WAIT,
-    CLEAR
+    WRITE_WAIT
   } learn_state_t;
 
   typedef enum logic [1:0] {
@@ -130,6 +131,8 @@ module dse_learner (
   logic entry_retry [DEPTH];
 
   logic [DEPTH-1:0] entry_free;
+  logic [DEPTH-1:0] entry_live;          // holds a binding, not free or removed
+  logic [DEPTH-1:0] entry_removed;
   logic [DEPTH-1:0] entry_pending;
   logic [DEPTH-1:0] entry_parked;
   logic [DEPTH-1:0] entry_candidate;
@@ -141,6 +144,8 @@ module dse_learner (
     parked_count = '0;
     for (int i = 0; i < DEPTH; i++) begin
       entry_free[i] = entry_state[i] == FREE;
+      entry_removed[i] = entry_state[i] == REMOVED;
+      entry_live[i] = ~entry_free[i] & ~entry_removed[i];
       entry_pending[i] = entry_state[i] == PENDING;
       entry_parked[i] = entry_state[i] == PARKED;
       entry_candidate[i] = entry_pending[i] | (entry_parked[i] & entry_retry[i]);
@@ -150,17 +155,22 @@ module dse_learner (
   end
 
   // LOOKUP COMPARE
+  // A removed entry still matches its key, so the lookup answers a miss instead of the
+  // table copy that it may have read before the invalidating write.
+  logic [DEPTH-1:0] probe_equal;
   logic [DEPTH-1:0] probe_match;
 
   always_comb begin
     probe_addr = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      probe_match[i] = ~entry_free[i] & (entry_key[i] == probe_key);
+      probe_equal[i] = entry_key[i] == probe_key;
+      probe_match[i] = entry_live[i] & probe_equal[i];
       probe_addr = probe_addr | (entry_addr[i] & {ADDR_BITS{probe_match[i]}});
     end
   end
 
   assign probe_hit = |probe_match;
+  assign probe_removed = |(entry_removed & probe_equal);
 
   // FRAME REQUEST
   logic request_clk;
@@ -235,7 +245,7 @@ module dse_learner (
   assign check_now = (state == IDLE) & check_pending;
   assign start_frame = (state == IDLE) & ~check_pending & request_held & ~request_blocked;
   assign start_background = (state == IDLE) & ~check_pending & ~start_frame & entry_candidate[candidate_index];
-  assign start_purge = check_now & ~entry_free[check_index] & ~entry_never[check_index]
+  assign start_purge = check_now & entry_live[check_index] & ~entry_never[check_index]
                      & is_expired(time_base, entry_expiry[check_index]);
   assign op_frame = op_kind == KIND_FRAME;
 
@@ -255,7 +265,7 @@ module dse_learner (
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      compare_match[i] = ~entry_free[i] & (entry_key[i] == compare_key);
+      compare_match[i] = entry_live[i] & (entry_key[i] == compare_key);
     end
   end
 
@@ -291,6 +301,7 @@ module dse_learner (
   logic act_victim;
   logic act_revive;
   logic act_retire;
+  logic act_tombstone;            // invalidating write of a remove or purge that holds a stash entry
   logic act_park;
   logic kick_wait;                // no entry for the victim, so the insertion is tried again later
   logic set_blocked;
@@ -310,6 +321,7 @@ module dse_learner (
     act_victim = 1'b0;
     act_revive = 1'b0;
     act_retire = 1'b0;
+    act_tombstone = 1'b0;
     act_park = 1'b0;
     kick_wait = 1'b0;
     set_blocked = 1'b0;
@@ -369,6 +381,7 @@ module dse_learner (
 
       WRITE: begin
         act_retire = learn_table_grant & (op_kind == KIND_INSERT);
+        act_tombstone = learn_table_grant & ((op_kind == KIND_PURGE) | (op_frame & removed_stash));
       end
 
       WRITE_WAIT: begin
@@ -378,22 +391,19 @@ module dse_learner (
         end
       end
 
-      CLEAR: begin
-        act_clear = 1'b1;
-      end
-
       default: begin
       end
     endcase
   end
 
-  assign retire_free = (retire_wait == 3'd1) & (entry_state[retire_entry] == RETIRING);
+  assign retire_free = (retire_wait == 3'd1)
+                     & ((entry_state[retire_entry] == RETIRING) | (entry_state[retire_entry] == REMOVED));
   assign stash_change = act_clear | act_park | retire_free | table_evicted;
 
-  // A purge that invalidated a table copy frees a slot, like a sweep eviction
+  // A purge that invalidates a table copy frees a slot, like a sweep eviction
   logic wake_parked;
 
-  assign wake_parked = table_evicted | (act_clear & (op_kind == KIND_PURGE) & (match_q != 4'b0000));
+  assign wake_parked = table_evicted | (act_tombstone & (op_kind == KIND_PURGE));
 
   // STASH ENTRIES
   key_t key_in;
@@ -471,6 +481,8 @@ module dse_learner (
           end
         end else if (act_clear & hit_op) begin
           entry_state[i] <= FREE;
+        end else if (act_tombstone & hit_op & ~entry_free[i]) begin
+          entry_state[i] <= REMOVED;
         end else if (act_retire & hit_op) begin
           entry_state[i] <= RETIRING;
         end else if (act_park & hit_op) begin
@@ -491,13 +503,14 @@ module dse_learner (
   end
 
   // RETIRE TIMER
-  // A written entry stays in the stash for three cycles after its macro write, so a lookup
-  // that read the macros just before the write still finds it.
+  // Retiring and removed entries stay in the stash for three cycles after their macro write,
+  // so a lookup that read the macros just before the write still finds them. One timer is
+  // enough because two maintenance writes are at least sixteen cycles apart.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       retire_wait <= '0;
       retire_entry <= '0;
-    end else if (act_retire) begin
+    end else if (act_retire | act_tombstone) begin
       retire_wait <= 3'd6;
       retire_entry <= op_entry;
     end else if (retire_wait != 3'd0) begin
@@ -640,7 +653,7 @@ module dse_learner (
         end
 
         PREP_D: begin
-          // A remove keeps its stash entry until the table copy is invalidated
+          // A remove keeps its stash entry until the table copy is invalidated, then leaves it removed
           removed_stash <= (request_q.op == OP_REMOVE) & (compare_q != '0) & stash_addr_hit_q;
           op_entry <= compare_index;
           if (act_update) begin
@@ -758,20 +771,10 @@ module dse_learner (
           end
         end
 
-        // The stash entry goes one cycle after the invalidating write, when no lookup
-        // that read the old table copy is left to miss it
         WRITE_WAIT: begin
-          if (write_done & ~op_frame) begin
-            state <= CLEAR;
-          end else if (write_done & removed_stash) begin
-            state <= CLEAR;
-          end else if (write_done) begin
+          if (write_done) begin
             state <= IDLE;
           end
-        end
-
-        CLEAR: begin
-          state <= IDLE;
         end
 
         default: begin
@@ -827,7 +830,7 @@ module dse_learner (
       stash_used <= '0;
       parked <= '0;
     end else begin
-      stash_evicted <= act_clear & (op_kind == KIND_PURGE);
+      stash_evicted <= (act_clear | act_tombstone) & (op_kind == KIND_PURGE);
       stash_used <= 5'(DEPTH) - free_count;
       parked <= parked_count;
     end

@@ -23,6 +23,7 @@ module dse_lookup (
   input  logic [3:0]                  slot_match,
   input  dse_pkg::binding_t [3:0]     slot_binding,
   input  logic                        stash_hit,
+  input  logic                        stash_removed,
   input  dse_pkg::addr_t              stash_addr,
 
   // maintenance read data, held for the learner
@@ -63,7 +64,7 @@ module dse_lookup (
   // overwrites the channel data registers one cycle later. The slot addresses of a
   // maintenance read are held the same way for the learner.
   logic address_clk;
-  logic [4:0] hit_q;            // stash, then slots 3 to 0
+  logic [5:0] hit_q;            // removed, stash, then slots 3 to 0
   addr_t [3:0] slot_addr_q;
   addr_t stash_addr_q;
 
@@ -71,7 +72,7 @@ module dse_lookup (
     if (core_rst) begin
       hit_q <= '0;
     end else begin
-      hit_q <= {stash_hit, slot_match} & {5{stage_valid[4]}};
+      hit_q <= {stash_removed, stash_hit, slot_match} & {6{stage_valid[4]}};
     end
   end
 
@@ -92,12 +93,17 @@ module dse_lookup (
   assign read_addr = slot_addr_q;
 
   // SELECT, STAGE 5
+  // A removed stash entry hides the table copy. The merge is done here rather than in
+  // stage 4, which already carries the stash compare.
+  logic [3:0] table_hit;
   addr_t table_addr;
+
+  assign table_hit = hit_q[3:0] & ~{4{hit_q[5]}};
 
   always_comb begin
     table_addr = '0;
     for (int s = 0; s < 4; s++) begin
-      table_addr = table_addr | (slot_addr_q[s] & {ADDR_BITS{hit_q[s]}});
+      table_addr = table_addr | (slot_addr_q[s] & {ADDR_BITS{table_hit[s]}});
     end
   end
 
@@ -107,7 +113,7 @@ module dse_lookup (
       sg_rsp_hit <= 1'b0;
       sg_rsp_addr <= '0;
     end else begin
-      sg_rsp_hit <= |hit_q;
+      sg_rsp_hit <= hit_q[4] | (|table_hit);
       sg_rsp_addr <= hit_q[4] ? stash_addr_q : table_addr;
     end
   end

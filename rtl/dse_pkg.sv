@@ -52,7 +52,9 @@ package dse_pkg;
   endfunction
 
   // BUCKET HASHES
-  // Way 0 folds the key's bytes, way 1 folds them rotated by their position.
+  // Way 0 folds the key's bytes. Way 1 folds them rotated by their position
+  // after mixing each bit with the one three places up, so that the parities
+  // of the two indexes are independent and every bucket pair can occur.
   function automatic bucket_t hash_way0(key_t key);
     logic [79:0] padded;
     bucket_t h;
@@ -65,13 +67,13 @@ package dse_pkg;
   endfunction
 
   function automatic bucket_t hash_way1(key_t key);
-    logic [79:0] padded;
+    logic [79:0] mixed;
     logic [15:0] doubled;
     bucket_t h;
-    padded = {2'b00, key};
+    mixed = {2'b00, key} ^ {5'b00000, key[77:3]};
     h = '0;
     for (int i = 0; i < 10; i++) begin
-      doubled = {padded[8*i +: 8], padded[8*i +: 8]};
+      doubled = {mixed[8*i +: 8], mixed[8*i +: 8]};
       h = h ^ doubled[(8 - (i % 8)) +: 8];
     end
     return h;
