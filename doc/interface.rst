@@ -162,12 +162,12 @@ start of the frame.
    * - DHCPv4
      - EtherType 0x0800, version 4, IHL 5, protocol 17, no fragment (MF 0 and
        offset 0), UDP source and destination ports each 67 or 68, IPv4 total
-       length and UDP length consistent with the frame, magic cookie
-       0x63825363 at UDP payload offset 236
+       length and UDP length consistent with the frame, UDP length at least
+       248, magic cookie 0x63825363 at UDP payload offset 236
    * - DHCPv6
      - EtherType 0x86DD, version 6, next header 17, UDP destination port 547
        (upstream) or 546 (downstream), payload and UDP length consistent with
-       the frame
+       the frame, UDP length at least 12
    * - other
      - anything else, forwarded unchanged and not counted as DHCP
 
@@ -178,7 +178,7 @@ byte 282, DHCPv6 options at byte 66. Bytes after the UDP datagram's end
 A DHCP frame is malformed when an option's length runs past the UDP
 datagram's end, or a DHCPv4 frame has no End option (255), or a DHCPv4 frame
 has no message-type option (53). A malformed DHCP frame is dropped and
-counted in DROP_MALFORMED.
+counted in DROP_MALFORMED, ahead of any other rule below.
 
 Upstream frames
 ~~~~~~~~~~~~~~~
@@ -205,7 +205,9 @@ Upstream frames
      - as other DHCPv6, and a remove
 
 Downstream frames leave unchanged. A DHCPv4 ACK and a DHCPv6 Reply can give
-a learn or a remove.
+a learn or a remove. An upstream Release or Decline removes whenever it is
+forwarded, also under OPT82_PASS. A DHCPv4 DECLINE without option 50 gives no
+remove. Relay messages (types 12 and 13) are not walked.
 
 Option 82
 ~~~~~~~~~

@@ -1585,6 +1585,20 @@ module dse_tb;
     end
     write_reg(REG_REMOTE_ID_LEN, 0);
 
+    // DATAGRAMS ENDING PAST BYTE 512
+    foreach (long_ends[i]) begin
+      int garbage = 1 + i % 5;
+      int eth_pad = (i % 3) * 3;
+      int fill = long_ends[i] - 282 - 18 - 1 - garbage;
+      send(item_for($sformatf("DISCOVER ending at byte %0d", long_ends[i]),
+                    v4_client(k[i], 1, 0, vendor_options(fill), 0, garbage, eth_pad, CHECKSUM_RANDOM), 0, k[i]));
+    end
+    write_reg(REG_REMOTE_ID_LEN, 16);
+    send(item_for("DISCOVER ending at byte 2047, remote-id 16",
+                  v4_client(k[9], 1, 0, vendor_options(2047 - 282 - 18 - 1 - 2), 0, 2, 1, CHECKSUM_VALID), 0, k[9]));
+    quiesce();
+    write_reg(REG_REMOTE_ID_LEN, 0);
+
     // LEARN FROM ACK
     for (int i = 0; i < 6; i++)
       send_ack(k[i], 32'h0A10_0000 + i, 3600 + i);
@@ -1705,6 +1719,29 @@ module dse_tb;
 
   int remote_lengths[4] = '{5, 16, 31, 1};
 
+  // UDP ends in the second and fourth quarter of the frame buffer, most of them inside a word.
+  int long_ends[9] = '{513, 530, 777, 1000, 1023, 1545, 1801, 1990, 2040};
+
+  // Vendor options (43) filling exactly count bytes. A lone byte is a pad option.
+  function automatic byte_q vendor_options(int count);
+    byte_q b;
+    while (count > 0) begin
+      if (count == 1) begin
+        put8(b, 0);
+        count = 0;
+      end else begin
+        int length = (count - 2 > 255) ? 255 : count - 2;
+        if (count - 2 - length == 1)
+          length--;
+        put8(b, 43);
+        put8(b, length);
+        put_random(b, length);
+        count -= 2 + length;
+      end
+    end
+    return b;
+  endfunction
+
   function automatic byte_q v4_options(int message);
     byte_q options;
     option4_message(options, message);
@@ -1739,6 +1776,14 @@ module dse_tb;
     for (int i = 0; i < 20; i++)
       append(options, client_id6());
     send(item_for("long Solicit", v6_client(k[6], 1, options, 0, CHECKSUM_RANDOM), 0, k[6]));
+    foreach (long_ends[i]) begin
+      byte_q data;
+      options = client_id6();
+      put_random(data, long_ends[i] - 66 - 28 - 4);
+      option6(options, 16, data);
+      send(item_for($sformatf("Solicit ending at byte %0d", long_ends[i]), v6_client(k[7], 1, options, i % 4, CHECKSUM_RANDOM),
+                    0, k[7]));
+    end
     quiesce();
 
     // REPLY LEARN
