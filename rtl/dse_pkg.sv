@@ -2,7 +2,7 @@
 package dse_pkg;
 
   // SIZING
-  localparam int STASH_DEPTH = 8;          // pending-learn queue, 4 to 16
+  localparam int STASH_DEPTH = 4;          // pending-learn queue, 4 to 16
   localparam int KICK_LIMIT = 8;           // cuckoo kicks before an entry parks
   localparam int STASH_INDEX_BITS = $clog2(STASH_DEPTH);
   localparam int STASH_COUNT_BITS = $clog2(STASH_DEPTH + 1);
