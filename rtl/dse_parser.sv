@@ -71,6 +71,10 @@ module dse_parser
     return {value[7:0], value[15:8]};
   endfunction
 
+  function automatic logic [7:0] option_82_length(logic [4:0] remote_length);
+    return (remote_length == 5'd0) ? 8'd7 : 8'd9 + {3'd0, remote_length};
+  endfunction
+
   state_t      state;
   logic        walk_buf;
   logic        walk_start;
@@ -102,7 +106,13 @@ module dse_parser
   logic         learn_q;
   logic [127:0] remote_id_q;
   logic [4:0]   remote_len_q;
+  logic [4:0]   remote_len;
+  logic [7:0]   block_length;
+  logic [31:0]  block_keep;               // option 82 block bytes in the first walk cycle
   logic         settings_clk;
+
+  assign remote_len = (cfg.remote_id_len > 5'd16) ? 5'd16 : cfg.remote_id_len;
+  assign block_length = option_82_length(remote_len) + 8'd2;
 
   dse_clock_gate u_settings_gate (
     .clk       (clk),
@@ -117,7 +127,10 @@ module dse_parser
     opt82_pass_q <= cfg.opt82_pass;
     learn_q <= cfg.learn;
     remote_id_q <= cfg.remote_id;
-    remote_len_q <= (cfg.remote_id_len > 5'd16) ? 5'd16 : cfg.remote_id_len;
+    remote_len_q <= remote_len;
+    for (int b = 0; b < 32; b++) begin
+      block_keep[b] <= 8'(b) < block_length;
+    end
   end
 
   // WORD STREAM
@@ -128,6 +141,7 @@ module dse_parser
   logic         v0;
   logic         v1;
   logic [5:0]   i0;
+  logic [5:0]   i0_next;
   logic [5:0]   i1;
   logic [255:0] w0;
   logic [255:0] w1;
@@ -178,7 +192,6 @@ module dse_parser
       end
       if (pop) begin
         v0 <= v1;
-        i0 <= i1;
         v1 <= 1'b0;
       end
       if (take) begin
@@ -187,10 +200,24 @@ module dse_parser
           i1 <= m_index;
         end else begin
           v0 <= 1'b1;
-          i0 <= m_index;
         end
       end
     end
+  end
+
+  always_comb begin
+    i0_next = i0;
+    if (~core_rst & streaming) begin
+      if (take & ~after_v0) begin
+        i0_next = m_index;
+      end else if (pop) begin
+        i0_next = i1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    i0 <= i0_next;
   end
 
   dse_clock_gate u_w0_gate (
@@ -300,6 +327,15 @@ module dse_parser
   logic        walk_6;
   logic        walkable;
   logic [16:0] udp_end;
+  logic [16:0] udp_end_next;
+
+  assign udp_end_next = (~core_rst & ~walk_start & hdr1_seen & ~hdr_ready)
+                      ? (ip4 ? 17'd34 : 17'd54) + {1'b0, udp_length}
+                      : udp_end;
+
+  always_ff @(posedge clk) begin
+    udp_end <= udp_end_next;
+  end
 
   assign candidate_4_now = ip4 & ip4_header_ok & udp_ports_ok
                          & ({1'b0, ip_length} + 17'd14 <= {5'd0, frame_length})
@@ -344,7 +380,6 @@ module dse_parser
         hdr_ready <= 1'b1;
         candidate_4 <= candidate_4_now;
         candidate_6 <= candidate_6_now;
-        udp_end <= (ip4 ? 17'd34 : 17'd54) + {1'b0, udp_length};
       end
     end
   end
@@ -582,18 +617,22 @@ module dse_parser
   // One summer takes the option 82 block in the first walk cycle, then the IP header words, then
   // the tail from the insertion point to the end of the datagram. The DHCPv6 tail starts at byte
   // 62, and bytes 62 and 63 come from the header capture, so that tail starts on a word.
-  localparam logic [1:0] SUM_TAIL = 2'd0;
-  localparam logic [1:0] SUM_HEADER = 2'd1;
-  localparam logic [1:0] SUM_BLOCK = 2'd2;
+  localparam logic [1:0] SUM_NONE = 2'd0;
+  localparam logic [1:0] SUM_TAIL = 2'd1;
+  localparam logic [1:0] SUM_HEADER = 2'd2;
+  localparam logic [1:0] SUM_BLOCK = 2'd3;
 
-  logic [31:0]  tail_keep;
-  logic [31:0]  header_keep;
-  logic [31:0]  block_keep;
+  logic [31:0]  word_keep;                // for the word in w0 in this cycle
+  logic [31:0]  word_keep_next;
+  logic         word_0;
+  logic         word_1;
+  logic [31:0]  header_extra;
   logic [255:0] sum_data;
   logic [31:0]  sum_keep;
   logic [19:0]  sum_beat;
   logic [19:0]  sum_hold;
   logic [1:0]   hold_kind;
+  logic         header_select;
   logic         header_word;
   logic         summing_block;
   logic [25:0]  tail_total;
@@ -613,32 +652,48 @@ module dse_parser
   assign tail_from = ip4 ? {1'b0, end_offset} : 12'd64;
   assign tail_known = hdr_ready & (ip4 ? end_seen : 1'b1);
   assign last_word = 6'((udp_end - 17'd1) >> 5);
-  assign above_from = {1'b0, i0} > tail_from[11:5];
-  assign at_from = {1'b0, i0} == tail_from[11:5];
-  assign below_end = (udp_end[16:11] != 6'd0) | (i0 < udp_end[10:5]);
-  assign at_end = (udp_end[16:11] == 6'd0) & (i0 == udp_end[10:5]);
-  assign header_word = pop & (state == S_WALK) & ~hdr1_seen & ((i0 == 6'd0) | (i0 == 6'd1));
+  assign header_select = (state == S_WALK) & ~hdr1_seen & ((i0 == 6'd0) | (i0 == 6'd1));
+  assign header_word = pop & header_select;
   assign summing_block = (state == S_WALK) & ~etype_seen & ~m_valid;
+
+  // The byte mask is built a cycle ahead for the word that w0 holds next, so that no pop or compare
+  // sits in front of the summer. For DHCPv4 the End offset is taken from its flops. It settles in the
+  // cycle after the End option fires, and the first tail word pops in S_DRAIN two or more cycles
+  // later. Header bytes that depend on the family are added late, because ip4 settles with word 0.
+  assign above_from = {1'b0, i0_next} > tail_from[11:5];
+  assign at_from = {1'b0, i0_next} == tail_from[11:5];
+  assign below_end = (udp_end_next[16:11] != 6'd0) | (i0_next < udp_end_next[10:5]);
+  assign at_end = (udp_end_next[16:11] == 6'd0) & (i0_next == udp_end_next[10:5]);
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      tail_keep[b] = pop & tail_known
-                   & (above_from | (at_from & (5'(b) >= tail_from[4:0])))
-                   & (below_end | (at_end & (5'(b) < udp_end[4:0])));
-      if (i0 == 6'd0) begin
-        header_keep[b] = ip4 ? ((b >= 14 && b <= 23) || b >= 26) : (b >= 22);
+      if (i0_next == 6'd0) begin
+        word_keep_next[b] = (b == 22) || (b == 23) || (b >= 26);
+      end else if (i0_next == 6'd1) begin
+        word_keep_next[b] = b < 2;
       end else begin
-        header_keep[b] = ip4 ? (b < 2) : (b < 6);
+        word_keep_next[b] = (above_from | (at_from & (5'(b) >= tail_from[4:0])))
+                          & (below_end | (at_end & (5'(b) < udp_end_next[4:0])));
       end
-      block_keep[b] = 6'(b) < grow_4;
+      if (ip4) begin
+        header_extra[b] = word_0 & (b >= 14) & (b <= 21);
+      end else begin
+        header_extra[b] = (word_0 & ((b == 24) || (b == 25))) | (word_1 & (b >= 2) & (b <= 5));
+      end
     end
     if (summing_block) begin
       sum_data = emit_block;
       sum_keep = block_keep;
     end else begin
       sum_data = w0;
-      sum_keep = header_word ? header_keep : tail_keep;
+      sum_keep = word_keep | header_extra;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    word_keep <= word_keep_next;
+    word_0 <= i0_next == 6'd0;
+    word_1 <= i0_next == 6'd1;
   end
 
   dse_byte_sum u_sum (
@@ -649,14 +704,20 @@ module dse_parser
 
   always_ff @(posedge clk) begin
     if (core_rst | walk_start) begin
-      sum_hold <= '0;
-      hold_kind <= SUM_TAIL;
+      hold_kind <= SUM_NONE;
       tail_total <= '0;
       header_total <= '0;
       tail_done <= 1'b0;
     end else begin
-      sum_hold <= sum_beat;
-      hold_kind <= summing_block ? SUM_BLOCK : (header_word ? SUM_HEADER : SUM_TAIL);
+      if (summing_block) begin
+        hold_kind <= SUM_BLOCK;
+      end else if (header_word) begin
+        hold_kind <= SUM_HEADER;
+      end else if (pop & tail_known) begin
+        hold_kind <= SUM_TAIL;
+      end else begin
+        hold_kind <= SUM_NONE;
+      end
       if (hold_kind == SUM_TAIL) begin
         tail_total <= tail_total + {6'd0, sum_hold};
       end
@@ -667,6 +728,10 @@ module dse_parser
         tail_done <= 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_hold <= sum_beat;
   end
 
   dse_clock_gate u_block_gate (
@@ -683,7 +748,7 @@ module dse_parser
   // INSERTED BLOCKS
   logic [7:0] relay_length;
 
-  assign relay_length = (remote_len_q == 5'd0) ? 8'd7 : 8'd9 + {3'd0, remote_len_q};
+  assign relay_length = option_82_length(remote_len_q);
   assign grow_4 = relay_length[5:0] + 6'd2;
   assign grow = ip4 ? grow_4 : 6'd47;
 

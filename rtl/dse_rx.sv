@@ -85,6 +85,7 @@ module dse_rx
   logic       discarding;
   logic       oversize;
   logic [6:0] beat_count;                 // beats stored, 64 at most
+  logic [6:0] beat_count_next;
   logic       target;                     // buffer of the next or open frame
   logic [1:0] full;
 
@@ -107,25 +108,38 @@ module dse_rx
   assign commit = frame_end & ~oversize_end;
   assign cut = consume & (first_beat ? frame_open : ~(frame_open | discarding));
 
+  always_comb begin
+    beat_count_next = beat_count;
+    if (core_rst) begin
+      beat_count_next = '0;
+    end else if (consume) begin
+      if (first_beat) begin
+        beat_count_next = 7'd1;
+      end else if (frame_open & ~beat_count[6]) begin
+        beat_count_next = beat_count + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_count <= beat_count_next;
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       frame_open <= 1'b0;
       discarding <= 1'b0;
       oversize <= 1'b0;
-      beat_count <= '0;
       target <= 1'b0;
     end else if (consume) begin
       if (first_beat) begin
         frame_open <= ~main_last;
         discarding <= 1'b0;
         oversize <= 1'b0;
-        beat_count <= 7'd1;
       end else if (frame_open) begin
         frame_open <= ~main_last;
         if (beat_count[6]) begin
           oversize <= 1'b1;
-        end else begin
-          beat_count <= beat_count + 7'd1;
         end
       end else begin
         discarding <= ~main_last;
@@ -146,24 +160,37 @@ module dse_rx
   logic        ip4_now;
   logic        ip4_frame;
   logic [16:0] udp_end;
+  logic [16:0] udp_end_next;
+  logic        udp_load;
   logic [31:0] sum_keep;
   logic [19:0] beat_sum;
   logic        sum_valid;
   logic        sum_first;
   logic [19:0] sum_hold;
   logic [25:0] sum_total;
-  logic        word_below;
+  logic        index_1;
+  logic        word_below;                // registered for the beat count of this cycle
   logic        word_at;
 
   assign ip4_now = {main_data[8*12 +: 8], main_data[8*13 +: 8]} == 16'h0800;
-  assign word_below = (udp_end[16:11] != 6'd0) | (beat_index[5:0] < udp_end[10:5]);
-  assign word_at = (udp_end[16:11] == 6'd0) & (beat_index[5:0] == udp_end[10:5]);
+  assign index_1 = ~first_beat & (beat_count == 7'd1);
+  assign udp_load = store_beat & (beat_index == 7'd1);
+  assign udp_end_next = ~udp_load ? udp_end
+                      : (ip4_frame ? 17'd34 + {1'b0, main_data[8*6 +: 8], main_data[8*7 +: 8]}
+                                   : 17'd54 + {1'b0, main_data[8*26 +: 8], main_data[8*27 +: 8]});
+
+  // The datagram end is compared with the next beat count, so that the beat sum starts at flops.
+  always_ff @(posedge clk) begin
+    udp_end <= udp_end_next;
+    word_below <= (udp_end_next[16:11] != 6'd0) | (beat_count_next[5:0] < udp_end_next[10:5]);
+    word_at <= (udp_end_next[16:11] == 6'd0) & (beat_count_next[5:0] == udp_end_next[10:5]);
+  end
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      if (beat_index == 7'd0) begin
+      if (first_beat) begin
         sum_keep[b] = b >= (ip4_now ? 26 : 22);
-      end else if (beat_index == 7'd1) begin
+      end else if (index_1) begin
         sum_keep[b] = ip4_frame ? (b != 8 && b != 9) : (b != 28 && b != 29);
       end else begin
         sum_keep[b] = word_below | (word_at & (5'(b) < udp_end[4:0]));
@@ -192,10 +219,6 @@ module dse_rx
     end
     if (store_beat & first_beat) begin
       ip4_frame <= ip4_now;
-    end
-    if (store_beat & (beat_index == 7'd1)) begin
-      udp_end <= ip4_frame ? 17'd34 + {1'b0, main_data[8*6 +: 8], main_data[8*7 +: 8]}
-                           : 17'd54 + {1'b0, main_data[8*26 +: 8], main_data[8*27 +: 8]};
     end
     if (sum_valid) begin
       sum_total <= (sum_first ? 26'd0 : sum_total) + {6'd0, sum_hold};
