@@ -1,0 +1,79 @@
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STDCELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach memory,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(memory).lef)
+SKIP_INCREMENTAL_REPAIR ?= 0
+export SKIP_INCREMENTAL_REPAIR
+
+.PHONY: cts route final signoff-full clock-check clock-check-fails
+
+# BACK END STAGE KEYS
+# The tree stage is keyed on the placed database itself, so a new placement from any source
+# rebuilds everything below it.
+$(BUILD)/4_cts.key: $(BUILD)/3_3_place.odb FORCE
+	@$(KEY) $@ $< flow/cts.tcl flow/setup.tcl $(SDC)
+
+$(BUILD)/5_1_grt.key: $(BUILD)/4_cts.key FORCE
+	@$(KEY) $@ $< flow/route.tcl flow/setup.tcl $(SDC) -- "$(SKIP_INCREMENTAL_REPAIR)"
+
+$(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.key FORCE
+	@$(KEY) $@ $< flow/detail_route.tcl flow/setup.tcl
+
+$(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.key FORCE
+	@$(KEY) $@ $< flow/fill.tcl
+
+$(BUILD)/6_final.key: $(BUILD)/5_3_fill.key FORCE
+	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
+
+$(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
+	@$(KEY) $@ $< $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# CLOCK TREE
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.key | $(LOGS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# ROUTING
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.key | $(BUILD)/4_cts.odb
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key | $(BUILD)/5_1_grt.odb
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+$(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.key | $(BUILD)/5_2_route.odb
+	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_3_fill.log
+
+# FINAL VIEWS
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_3_fill.odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+	@test -f $@
+
+# The technology file names its LEFs relative to the DEF's folder, so it is written beside it.
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(BUILD)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD)
+
+# The fakeram macros have no layout, so their cells stay empty in the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/6_gds.key $(BUILD)/klayout.lyt | $(BUILD)/6_final.def
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dse -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(STDCELL_GDS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
+
+# CHECKS
+clock-check: $(BUILD)/6_final.spef
+	$(OPENROAD) scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check.log
+
+# A skew limit of 5 ps is below anything the tree gives, so the check must fail on it.
+clock-check-fails: $(BUILD)/6_final.spef
+	! CLOCK_SKEW_PS=5 $(OPENROAD) scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check_fails.log
+
+signoff-full: final
+	signoff run signoff/dse.toml
+	$(MAKE) clock-check clock-check-fails

@@ -1,0 +1,325 @@
+set stage_input 3_3_place.odb
+source $::env(DSE_ROOT)/flow/setup.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc location_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# A clock buffer centred on a point, driving a new clock net.
+proc add_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $cell $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Recursive bisection across the longer side, until every part holds at most limit sinks and
+# spans at most span database units either way.
+proc split_sinks {sinks limit {span 0}} {
+  set points {}
+  foreach sink $sinks {
+    lappend points [concat [list $sink] [location_of $sink]]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && ($span == 0 || max($width, $height) <= $span))} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+proc centre_of {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [location_of $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# One leaf buffer for each cluster of sinks on the net, so that every register sits exactly one
+# buffer below its gate or group buffer. Clusters are kept to 24 sinks within 20 um, which
+# holds the clock-pin slew down.
+proc add_leaves {net prefix} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set count 0
+  foreach cluster [split_sinks $sinks 24 [microns 20]] {
+    lassign [centre_of $cluster] x y
+    set leaf [add_buffer BUFx12f_ASAP7_75t_SL ${prefix}_leaf_$count $net $x $y]
+    set output [[$leaf findITerm Y] getNet]
+    foreach sink $cluster {
+      $sink disconnect
+      $sink connect $output
+    }
+    incr count
+  }
+  return $count
+}
+
+# MACRO CLOCK PINS
+# The tree builder puts the SRAMs on a macro tree of their own, which clocks them well ahead of
+# the registers. Their clock pins come off here and join the register leaves once the tree is built.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend memories $inst
+  }
+}
+
+# TRUNK
+# clk enters at the southwest corner. Three buffers carry it north of the frame store and east
+# through the gap under the table row to the tap, with a double-width rule on the wires. The
+# tree builder's root buffer stands at the tap.
+set clock_net [[$block findBTerm clk] getNet]
+set clock_loads {}
+foreach iterm [$clock_net getITerms] {
+  lappend clock_loads $iterm
+}
+
+set trunk_points {{6 6} {30 44} {80 56}}
+set input $clock_net
+set trunk_nets {}
+set index 0
+foreach point $trunk_points {
+  lassign $point x y
+  set buffer [add_buffer BUFx16f_ASAP7_75t_SL clock_trunk_$index $input [microns $x] [microns $y]]
+  set input [[$buffer findITerm Y] getNet]
+  lappend trunk_nets $input
+  incr index
+}
+set tap_net $input
+
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+assign_ndr -ndr clock_trunk -net [$clock_net getName]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# GATED GROUPS
+# Each clock gate moves to the middle of its registers and drives one level of leaves. Gates
+# with many leaves are sized up here, since the ICG dont-use keeps the repair from doing it.
+set gates {}
+foreach iterm $clock_loads {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set leaves 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set count [add_leaves $gated [$gate getName]]
+  incr leaves $count
+  set drive [expr {$count <= 2 ? "ICGx1" : $count <= 4 ? "ICGx2" : $count <= 8 ? "ICGx3" : "ICGx5"}]
+  set leaf_pins [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [centre_of $leaf_pins] x y
+  $gate swapMaster [$db findMaster ${drive}_ASAP7_75t_SL]
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $tap_net
+}
+
+# FREE GROUPS
+# The ungated registers are split into groups of about a gate's size, and each group gets a
+# buffer where a gated group has its gate.
+set free {}
+foreach iterm $clock_loads {
+  set inst [$iterm getInst]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend free $iterm
+  }
+}
+set groups 0
+foreach group [split_sinks $free 140] {
+  lassign [centre_of $group] x y
+  set buffer [add_buffer BUFx8_ASAP7_75t_SL clock_group_$groups $tap_net $x $y]
+  set net [[$buffer findITerm Y] getNet]
+  foreach sink $group {
+    $sink disconnect
+    $sink connect $net
+  }
+  incr leaves [add_leaves $net clock_group_$groups]
+  incr groups
+}
+puts "cts: [llength $gates] gates, $groups free groups, $leaves leaves under the tap"
+
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clock_trunk_0"} {
+    error "cts: [[$iterm getInst] getName] is still on clk ahead of the trunk"
+  }
+}
+global_connect
+
+# BRANCHES
+# The tree builder buffers only the tap net, from the tap to the gates and group buffers, and
+# builds ring_clk a small tree of its own.
+set ring_nets [list ring_clk]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && [[[$inst findITerm CLK] getNet] getName] eq "ring_clk"} {
+    lappend ring_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis \
+  -clk_nets [concat [list [$tap_net getName]] $ring_nets] \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# MACROS ONTO THE REGISTER TREE
+# Each SRAM gets a leaf of its own at its clock pin, on the nearest free group, so that it sits
+# at the registers' depth without loading their leaves.
+set group_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_group_[0-9]+$} [$inst getName]]} {
+    lappend group_buffers $inst
+  }
+}
+set index 0
+foreach memory $memories {
+  set pin [$memory findITerm clk]
+  lassign [location_of $pin] pin_x pin_y
+  set best ""
+  foreach buffer $group_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set leaf [add_buffer BUFx12f_ASAP7_75t_SL [$best getName]_macro_$index [[$best findITerm Y] getNet] $pin_x $pin_y]
+  $pin connect [[$leaf findITerm Y] getNet]
+  puts [format "cts: %s on %s, %.1f um away" [$memory getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+global_connect
+
+# The clocks are propagated ahead of the estimate, which leaves out the nets of an ideal clock.
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LATENCY TRIM
+# Small groups near the branch ends arrive well ahead of the large gated groups. Each group whose
+# registers arrive more than a pad early at the slow corner gets delay buffers ahead of its gate
+# or group buffer, one a round.
+proc group_of {pin} {
+  set net [$pin net]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver instance]
+    set name [[sta::sta_to_db_inst $inst] getName]
+    if {[string match ICG* [[$inst cell] name]] || [regexp {^clock_group_[0-9]+$} $name]} {
+      return $name
+    }
+    set net [[lindex [get_pins -of_objects $inst -filter "direction==input"] 0] net]
+  }
+  return ""
+}
+
+proc group_latencies {} {
+  set means {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set group [group_of $pin]
+    if {$group ne ""} {
+      dict lappend means $group [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return [dict map {group values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+set pad_delay 20.0
+set pads 0
+for {set round 0} {$round < 5} {incr round} {
+  set means [group_latencies]
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+  set added 0
+  dict for {group mean} $means {
+    if {$target - $mean < 1.5 * $pad_delay} {
+      continue
+    }
+    set inst [$block findInst $group]
+    set pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    lassign [location_of $pin] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins "$group/[[$pin getMTerm] getName]"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_pad_$pads -net_name clock_pad_$pads
+    incr pads
+    incr added
+  }
+  puts [format "cts: trim round %d, target %.1f ps, %d pads added" $round $target $added]
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+detailed_placement
+check_placement -verbose
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the registers' mean arrival, so the SDC is read again once the
+# clocks are propagated.
+set ::clock_tree_built 1
+read_sdc $::env(DSE_ROOT)/constraints/dse.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -clocks clk -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_db $::env(BUILD_DIR)/4_1_tree.odb
+
+# TIMING REPAIR
+# The setup misses left at placement are in the logic, so setup repair gets a short budget.
+# Hold is repaired at both corners with a margin for the extracted layout.
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 20 -max_passes 4
+repair_timing -hold -hold_margin 15 -allow_setup_violations
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $::env(BUILD_DIR)/4_cts.odb

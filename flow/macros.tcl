@@ -1,0 +1,106 @@
+read_db $::env(BUILD_DIR)/2_2_pins.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] == 0} {
+    error "macros: no instance of $master"
+  }
+  return [lsort -dictionary $found]
+}
+
+proc place {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setPlacementStatus FIRM
+}
+
+# Bank order follows the names: way 0 slot 0, way 0 slot 1, way 1 slot 0, way 1 slot 1.
+lassign [macros_of fakeram_256x128] w0s0 w0s1 w1s0 w1s1
+lassign [macros_of fakeram7_256x32] n0s0 n0s1 n1s0 n1s1
+lassign [macros_of fakeram7_64x256] store0 store1
+
+# SIZES FROM THE LEF
+proc size_of {master} {
+  set cell [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$cell getWidth]) / $dbu}] [expr {double([$cell getHeight]) / $dbu}]]
+}
+lassign [size_of fakeram_256x128] wide_width wide_height
+lassign [size_of fakeram7_256x32] narrow_width narrow_height
+lassign [size_of fakeram7_64x256] store_width store_height
+
+# Each pair faces its pins (the left edge in R0) across a shared channel. Backs of neighbouring
+# pairs stand two halos apart, so no row is left between them.
+set halo 2.0
+set channel 20.0
+set back [expr {2 * $halo}]
+
+# TABLE ROW, NORTH EDGE
+# W0S0 MY | ch0 | W0S1 R0, then the 256x32 stacks around chC, then W1S0 MY | ch1 | W1S1 R0.
+set row_width [expr {4 * $wide_width + 2 * $narrow_width + 3 * $channel + 2 * $back}]
+set x [expr {($core_left + $core_right - $row_width) / 2}]
+set wide_y [expr {$core_top - $wide_height}]
+
+place $w0s0 $x $wide_y MY
+set x [expr {$x + $wide_width + $channel}]
+place $w0s1 $x $wide_y R0
+set x [expr {$x + $wide_width + $back}]
+
+place $n0s0 $x [expr {$core_top - $narrow_height}] MY
+place $n0s1 $x [expr {$core_top - 2 * $narrow_height}] MY
+set x [expr {$x + $narrow_width + $channel}]
+place $n1s0 $x [expr {$core_top - $narrow_height}] R0
+place $n1s1 $x [expr {$core_top - 2 * $narrow_height}] R0
+set x [expr {$x + $narrow_width + $back}]
+
+place $w1s0 $x $wide_y MY
+set x [expr {$x + $wide_width + $channel}]
+place $w1s1 $x $wide_y R0
+
+# FRAME STORE, SOUTH EDGE
+# F0 MY | chF | F1 R0, west of centre, with rx between it and the west edge.
+set x [expr {$core_left + 24.0}]
+place $store0 $x $core_bottom MY
+set x [expr {$x + $store_width + $channel}]
+place $store1 $x $core_bottom R0
+
+if {$wide_y - $halo < $core_bottom + $store_height + $halo} {
+  error "macros: the table row and the frame store overlap"
+}
+
+# CHANNEL MOUTHS
+# Soft blockages keep global placement off the open end of each channel, where the wires into
+# the channel meet and global routing would overflow.
+proc soft_blockage {left bottom right top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+
+set mouth 4.0
+foreach name [list $w0s0 $n0s1 $w1s0] {
+  set box [[$block findInst $name] getBBox]
+  set left [expr {double([$box xMax]) / $dbu + $halo}]
+  set right [expr {$left + $channel - 2 * $halo}]
+  soft_blockage $left [expr {$wide_y - $mouth}] $right [expr {$wide_y + $mouth}]
+}
+set box [[$block findInst $store0] getBBox]
+set left [expr {double([$box xMax]) / $dbu + $halo}]
+set top [expr {$core_bottom + $store_height}]
+soft_blockage $left [expr {$top - $mouth}] [expr {$left + $channel - 2 * $halo}] [expr {$top + $mouth}]
+
+write_db $::env(BUILD_DIR)/2_3_macros.odb

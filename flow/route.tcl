@@ -1,0 +1,49 @@
+set stage_input 4_cts.odb
+source $::env(DSE_ROOT)/flow/setup.tcl
+file mkdir $::env(BUILD_DIR)/reports
+
+# The clocks are propagated ahead of the estimate, which leaves out the nets of an ideal clock.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(DSE_ROOT)/constraints/dse.sdc
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on any overflow left, so detailed routing never
+# starts on a congested guide set.
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# INCREMENTAL REPAIR
+# Slew, capacitance and hold only. Setup repair here, on a clock missed this far, can leave the
+# detailed router stopping with DRT-9419; SKIP_INCREMENTAL_REPAIR=1 leaves out the rest too.
+if {![info exists ::env(SKIP_INCREMENTAL_REPAIR)] || !$::env(SKIP_INCREMENTAL_REPAIR)} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_hold.rpt
+  global_connect
+
+  estimate_parasitics -global_routing
+  report_tns -digits 1
+  report_wns -digits 1
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+check_placement -verbose
+
+write_db $::env(BUILD_DIR)/5_1_grt.odb

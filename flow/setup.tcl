@@ -1,0 +1,32 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach {corner speed} {slow SS fast FF} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $speed]
+    }
+  }
+  foreach memory {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
+    read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
+  }
+}
+
+# DESIGN AND CONSTRAINTS
+read_db $::env(BUILD_DIR)/$stage_input
+read_sdc $::env(DSE_ROOT)/constraints/dse.sdc
+
+# PARASITIC ESTIMATES
+# Clock wires are estimated on M5 (19 ohm/um), where the tree is routed, rather than at the
+# platform's 51 ohm/um.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# ROUTING LAYERS
+# M8 and M9 carry power only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# CELL CHOICE
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
