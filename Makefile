@@ -28,13 +28,14 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) DSE_RTL="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
 
 # FLOORPLAN
-# Empty until the outline is frozen: the floorplan then sizes the core from the synthesized area.
-CORE_SIZE ?=
+# The outline was sized from the first synthesis at STASH_DEPTH 4 (52.6% utilization at
+# 1.6:1) and is fixed from then on; an empty value sizes the core from the synthesized area.
+CORE_SIZE ?= 228.096 142.56
 export CORE_SIZE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place ci ci-flow early check-plan check-plan-fails clean FORCE
+.PHONY: all synth floorplan place ci function ci-flow early check-plan check-plan-fails model clean FORCE
 all: place
 
 $(BUILD) $(LOGS):
@@ -120,12 +121,19 @@ floorplan: $(BUILD)/2_6_scan.odb
 place: $(BUILD)/3_4_report.done
 
 # CHECKS
+CI_STEPS := function ci-flow early check-plan check-plan-fails
+
 ci:
-	signoff run signoff/dse.toml --only lock,design,bench
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) check-plan
-	$(MAKE) check-plan-fails
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+function:
+	signoff run signoff/dse.toml --only lock,design,bench,coverage,mutants
 
 ci-flow: place
 	$(OPENROAD) flow/checks.tcl 2>&1 | tee $(LOGS)/checks.log
@@ -139,6 +147,14 @@ check-plan: place
 # The deliberately bad case must fail the plan check.
 check-plan-fails: place
 	! $(OPENROAD) -python scripts/check_plan.py --case tests/cases/plan_bad.json $(BUILD)/3_3_place.odb
+
+# PROTOCOL MODELS
+# Outside CI: Debian's rumur generates the checkers.
+model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	$(MAKE) -C model model
+
+-include flow/backend.mk
 
 clean:
 	rm -rf $(BUILD)
