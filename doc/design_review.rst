@@ -3,10 +3,18 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Rows DR1 to DR12 come from
-the first round and SR1 to SR3 from a second reading of the plan. Each row
-gives the case that failed, the fix now in the plan or the specification, and
-the bench run, model or flow check that covers it. Bench runs are named by
-their plusargs. Flow checks marked as not yet run wait for the first full pass.
+the first round and SR1 to SR3 from a second reading of the plan. Row F5 is
+the finding of *Protocol model of the binding table* that no review row
+covered. Each row gives the case that failed, the fix now in the plan, the
+specification or the RTL, and what covers it now.
+
+- Bench runs are named by their plusargs from the testbench run list. The
+  ``visibility`` run also replays every case of ``tests/cases/sequences.lst``,
+  among them the counterexamples of the protocol model.
+- Model runs are the targets of ``make -C model`` (``model``,
+  ``model-broken`` and ``model-findings``).
+- Run records are those under ``runs/``. Flow checks marked as not yet run
+  wait for the back end, which is being built.
 
 .. list-table::
    :header-rows: 1
@@ -23,26 +31,30 @@ their plusargs. Flow checks marked as not yet run wait for the first full pass.
        a renewal.
      - high
      - One stash entry per key. Every operation is matched against the stash,
-       a remove clears a matching entry even with its write in flight, a
-       victim already pending is dropped, and each sweep step checks one
-       entry.
-     - ``model/binding_messages.m``, ``model/binding_pipeline.m``,
-       ``test=table_full``, ``test=aging``
+       a remove clears a matching entry in any state, a victim already in
+       the stash is dropped, and each sweep step checks one entry. An expired
+       entry is purged together with its table copy (F1).
+     - ``make -C model model`` (one stash entry and one table copy per key),
+       ``test=table_full`` (release of stashed keys), ``test=aging`` (stash
+       entry aging)
    * - DR2
      - With every entry taken, a kick has no entry for its victim, and the
        entry being written is freed only three cycles later. Learning stops.
      - high
      - One entry is always kept free for a victim, so a new key takes an
-       entry only when two are free.
-     - ``model/binding_messages.m`` (deadlock), ``model/binding_pipeline.m``,
-       ``test=table_full``
+       entry only when two are free. A kick that still finds no free entry
+       waits and is tried again (F6).
+     - ``make -C model model-broken`` (``broken_reserve`` fails with no free
+       entry for the victim), ``test=visibility`` (``model_victim_reserve.txt``
+       at depth 4), ``test=table_full``
    * - DR3
      - A learn needs at least 16 cycles and a Reply passes in about 14, so a
        burst of Replies fills the stash and learns are refused by rate.
      - high
      - The frame waits for its learn and the path back-pressures ``s_axis``.
        A new key is refused only when parked entries hold the stash.
-     - ``test=table_full``
+     - ``test=table_full`` (64 Replies back to back into an empty table, all
+       leave), ``test=backpressure``
    * - DR4
      - A one-sided reset of the toggle handshake lost a write or ran an
        access that was never issued.
@@ -57,14 +69,14 @@ their plusargs. Flow checks marked as not yet run wait for the first full pass.
      - high
      - Every sink at the same depth, every gated net listed to the tree
        builder, port registers ungated, 310 ps budget (326 ps with OCV).
-     - clock-tree insertion and skew check of the first full pass, in both
-       builds (not yet run)
+     - clock-tree insertion and skew check (``make clock-check`` on the final
+       layout), not yet run because the back end is being built
    * - DR6
      - A renewal of a bound key was refused when parked entries filled the
        stash.
      - medium
      - A key found in the table is written in place and needs no entry.
-     - ``test=table_full``
+     - ``test=table_full`` (renewals with the stash full of parked entries)
    * - DR7
      - The lease clamp evicted infinite leases, and a 7-day lease needed a
        tick beyond a 32-bit prescaler.
@@ -78,28 +90,31 @@ their plusargs. Flow checks marked as not yet run wait for the first full pass.
      - medium
      - Slot addresses and the matching stash address are registered with the
        hit vector in cycle 4.
-     - ``model/binding_pipeline.m``, ``test=visibility``
+     - ``make -C model model-findings`` (``finding_addresses``),
+       ``test=visibility`` (back-to-back lookups of different keys and
+       ``model_register_addresses.txt``)
    * - DR9
      - A core reset lost accepted lookups, and the rest of a cut frame was
        taken as a new frame.
      - medium
      - Accepted lookups drain as misses, ``sg_req_ready`` falls with the
        synchronized reset, and both streams carry ``sof``.
-     - ``test=reset_core``, ``test=backpressure``
+     - ``test=reset_core``, ``test=backpressure`` (cut frames)
    * - DR10
      - The stock dont-use list mapped flops to ``DFFHQx4``, which has no scan
        twin.
      - medium
-     - ``DFFHQx4`` is added to the dont-use list in the frozen build.
-     - synthesis cell report and the scan swap (not yet run), scan shift
-       simulation
+     - ``DFFHQx4`` is on the dont-use list of every flow stage.
+     - first synthesis (9,686 flops, all ``DFFHQNx1``), the scan swap of the
+       placed build (no plain flop left) and ``make check-plan`` (every chain
+       traced). Scan shift simulation not yet run
    * - DR11
      - A Remote-ID write during traffic tore a frame's option 82 and its
        checksum.
      - low
      - Settings latched per frame at the start of its walk, multi-word
        settings committed from a shadow copy.
-     - ``test=ring``
+     - ``test=ring`` (Remote-ID commit during traffic)
    * - DR12
      - A clear through the one-in-eight arbiter would take 2,048 cycles.
      - low
@@ -111,10 +126,12 @@ their plusargs. Flow checks marked as not yet run wait for the first full pass.
        the data is lost when the entry is freed, so the table keeps the old
        address and expiry and aging later evicts a live lease.
      - high
-     - An entry updated while inserting or draining goes back to pending and
-       is written again. It is freed only when the table holds its latest
+     - An entry updated while retiring goes back to pending and is written
+       again (F4). It is freed only when the table holds its latest
        contents.
-     - ``test=aging``
+     - ``test=aging`` (renewal while the stash entry is written),
+       ``make -C model model-findings`` (``finding_update``),
+       ``test=visibility`` (``model_update_wins.txt``)
    * - SR2
      - A Release of a new address still held in the stash clears that entry
        but leaves the old table copy, which then hits again with the old
@@ -122,7 +139,8 @@ their plusargs. Flow checks marked as not yet run wait for the first full pass.
      - high
      - A remove that matches a stash entry also invalidates every table copy
        of that key, whatever its address.
-     - ``test=table_full``
+     - ``test=table_full`` (remove of a new address while the learner is
+       busy), ``test=visibility`` (``review_remove_new_address.txt``)
    * - SR3
      - A Reply that withdraws an address (valid lifetime 0) beside a new one
        was learned from whichever IAADDR the parser took, possibly the
@@ -130,4 +148,16 @@ their plusargs. Flow checks marked as not yet run wait for the first full pass.
      - medium
      - Learn from the first IAADDR with a non-zero valid lifetime. When all
        are zero, remove the binding that matches one of the first two.
-     - ``test=dhcpv6``
+     - ``test=dhcpv6`` (withdraw and remove)
+   * - F5
+     - A remove clears its stash entry in the cycle of the write that
+       invalidates the table copy. A lookup that read the macros in the cycle
+       before that write still holds the old copy, compares the stash after
+       the clear and returns the removed address.
+     - high
+     - At the remove's write the entry becomes removed. It keeps its key,
+       answers a lookup as a miss that wins over the table and is freed three
+       cycles after the write. The sweep's purge of an expired stash entry
+       does the same.
+     - ``make -C model model-findings`` (``finding_tombstone``),
+       ``test=visibility`` (``model_tombstone.txt``)

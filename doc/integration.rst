@@ -7,8 +7,11 @@ serves source-guard lookups to the data plane (north), and joins the register
 ring of all 32 engines (south). The block is delivered flat and hard, so
 everything below is seen at its pins. Behaviour at the ports and the register
 map are specified in *Interface of the DHCP snooping engine*, and the sizes
-quoted here are plan figures from the *Design plan of the DHCP snooping
-engine* until the first full pass measures them.
+quoted here come from the *Design plan of the DHCP snooping engine*. The
+outline, pins and port timing are as built through placement, and the
+lookup and ring figures are measured in the testbench. The clock tree,
+routing and the hand-off views are not built yet, so the insertion delay,
+power and IR drop below are still plan figures.
 
 Clocks
 ------
@@ -71,8 +74,9 @@ output reaches first takes HOP 0, the next HOP 1, and so on to HOP 31. The
 master must follow these rules.
 
 - Keep one command outstanding, and after each response wait at least eight
-  ``ring_clk`` cycles before the next command to the same engine. A command
-  sent earlier is answered BUSY.
+  ``ring_clk`` cycles before the next command to the same engine. The node
+  needs them to see the core's acknowledge fall before it takes a new
+  command, and a command sent earlier is answered BUSY.
 - Retry a command answered BUSY or ERROR. ERROR means the engine's core is in
   reset or clearing its table, which lasts under 300 ns after its reset.
 - Time out a command with no response. A ring reset drops the command in
@@ -80,10 +84,11 @@ master must follow these rules.
   read the register back before repeating it.
 
 Each engine delays a passing word by two ``ring_clk`` cycles and answers its
-own command within 12 cycles, so with an idle ring a response returns to the
-master 2 x 31 + 12 = 74 cycles (370 ns) after the command leaves, whichever
-engine it addresses. A timeout of 100 cycles leaves margin for the master's
-own registers and wiring.
+own command within 12 cycles (the specification's limit), so with an idle ring
+a response returns to the master 2 x 31 + 12 = 74 cycles (370 ns) after the
+command leaves, whichever engine it addresses. The longest access measured in
+the testbench is 7 cycles, which gives 69 cycles. A timeout of 100 cycles
+leaves margin for the master's own registers and wiring.
 
 The ring ports have 2.5 ns of the 5 ns period outside the block, and
 ``ring_out`` is driven from flops. The wire between neighbours and the
@@ -101,7 +106,10 @@ Source-guard port
   requests in flight.
 - ``sg_req_ready`` is driven from a flop. It is low in at most one cycle in
   eight in normal operation, so at least 875 of every 1,000 offered requests
-  are accepted. It is also low during a core reset and the clear after it.
+  are accepted. The testbench's workload run, with a request offered every
+  cycle, accepts 969 of every 1,000 and answers each after 6 cycles. It is
+  also low during a core reset and the clear after it, and ``s_axis_tready``
+  rises two cycles after it at the end of the clear.
 - Requests accepted before a core reset are still answered, as misses, so a
   count of outstanding requests stays correct across a reset.
 - When a lookup must see a binding learned from a given frame is set out in
@@ -127,6 +135,11 @@ Frame streams
 - The engine can hold a frame while its learn is resolved, so ``s_axis`` may
   see back-pressure during bursts of server answers. Frames are never dropped
   for this.
+- An 11-beat DHCPv4 ACK takes 24.7 cycles and an 11-beat DISCOVER with
+  option 82 takes 26.5 cycles, measured on the frame path alone with every
+  learn answered at once. The first beat leaves 43 and 46 cycles after the
+  first beat enters. The rate with the learner in the path has not been
+  measured.
 
 Scan and test pins
 ------------------
@@ -152,8 +165,9 @@ Scan and test pins
 
 - The test pins are on the south edge, west half. Shift runs at 100 MHz with
   4.0 ns outside the block on every port.
-- The ``clk`` chains hold about 1,000 flops each and the ring chain about 200
-  (plan figures). The netlist view gives the exact order.
+- In the placed build the ``clk`` chains hold about 1,194 flops each and the
+  ring chain 131, 9,686 flops in all. The netlist view will give the exact
+  order.
 - Every chain stage inverts, because the scan flop has only an inverted output.
   Patterns must allow for it.
 - The SRAM macros are not covered by scan and the block has no memory test of
@@ -162,9 +176,10 @@ Scan and test pins
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database of the signed-off
-build. They are produced by the flow and none has been built yet. The ECO
-build gives a second set that matches the updated kit.
+The Makefile is to build these views from the routed database of the
+signed-off build. None of them is built yet, because the flow ends at
+detailed placement while the back end is being built. The ECO build will give
+a second set that matches the updated kit.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +207,10 @@ build gives a second set that matches the updated kit.
 Instances per BNG
 -----------------
 
-- 32 instances, each about 224 x 140 um (0.031 mm2), or about 1.0 mm2 in all.
-- About 63 mW each at the IR-drop analysis figures, or about 2.0 W for all 32.
+- 32 instances, each 232.416 x 146.88 um (0.0341 mm2) including a 2.16 um
+  margin around the core, or about 1.09 mm2 in all.
+- About 63 mW each at the IR-drop analysis figures (plan), or about 2.0 W for
+  all 32.
 - Each instance needs its own ``clk`` spine tap at its southwest corner. A
   mirrored placement moves that corner, and the tap must follow it.
 - The 2% static IR-drop limit is the block's own, measured from its M9 supply

@@ -2,7 +2,7 @@ Design plan of the DHCP snooping engine
 =======================================
 
 The engine ``dse`` is one flat block on ASAP7, clocked at 1.0 GHz, with about
-50,000 standard cells and ten SRAM macros. Frames pass through a double-buffered
+53,000 standard cells and ten SRAM macros. Frames pass through a double-buffered
 store, where a parser walks their DHCP options and an inserter adds relay
 information on the way out. A learner turns the server's answers into bindings
 in a two-way cuckoo table, an aging sweep evicts expired leases, and a six-cycle
@@ -11,65 +11,104 @@ daisy-chained ring in a clock domain of their own.
 
 What is seen at the ports and registers is specified in *Interface of the DHCP
 snooping engine*. This note covers how the block is built and how its sizes and
-margins follow. No run has been made yet, so every figure below is a plan
-figure unless it comes from the kit's files or the specification. The macro
-timing and power come from the kit's abstract fakeram models, which have a
-typical view only, so figures built on them are estimates.
+margins follow. The plan figures are kept, and measured figures are given
+beside them where a run exists: the first flow synthesis at ``STASH_DEPTH`` 4
+(commit 5e644da), placement with ideal clocks, and the testbench. The clock
+tree, routing and everything after them are not built yet, so their figures
+are still plan figures. The macro timing and power come from the kit's abstract
+fakeram models, which have a typical view only, so figures built on them are
+estimates.
 
 Units
 -----
 
+The measured counts are each module's own cells in the first flow synthesis,
+with buffers and ties, and without the submodules listed on their own rows.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 18 50 16 16
 
    * - Unit
      - Job
      - Cells (plan)
+     - Cells (synthesis)
    * - ``dse_rx``
      - ingress skid buffer, buffer ownership, frame length, one's-complement
        sum of the UDP part
      - 2,500
+     - 4,317
    * - ``dse_frame_store``
      - two buffers of one ``fakeram7_64x256`` each, with write, walk and emit
        access
      - 1,500
+     - 1,193
    * - ``dse_parser``
      - header decode, option walk at one TLV a cycle, field capture, forward,
        drop and learn decision
      - 9,000
+     - 12,549
+   * - ``dse_byte_sum``
+     - carry-save sum of a beat's kept bytes, one in ``dse_rx`` and one in
+       ``dse_parser``
+     - (in those units)
+     - 2 x 1,232
    * - ``dse_inserter``
      - option 82 or Relay-Forward build, byte rotator, length and checksum
        correction
      - 10,000
+     - 11,060
    * - ``dse_tx``
      - egress register slice
      - 1,000
+     - 2,444
    * - ``dse_lookup``
-     - source-guard pipeline (capture, hash, fan-out, compare, merge, response)
+     - source-guard pipeline (capture, hash, hit vector, select, response)
      - 5,000
+     - 1,402
    * - ``dse_table``
-     - four slot banks and the maintenance arbiter
+     - maintenance arbiter, operation register and the post-reset clear
      - 2,000
+     - 721
+   * - ``dse_table_way``
+     - one way's two slot banks with their channel registers and compares
+     - (in ``dse_table``)
+     - 2 x 1,639
    * - ``dse_learner``
      - learn, renew and remove, cuckoo insertion, the stash
      - 8,000 at depth 8
+     - 8,554 at depth 4
    * - ``dse_aging``
      - time base, sweep, eviction
      - 1,000
+     - 862
    * - ``dse_regs``
      - configuration and counters in the core domain
      - 6,000
+     - 3,776
    * - ``dse_ring_node``
      - ring node in ``ring_clk`` and the access handshake to ``dse_regs``
      - 1,500
+     - 455
    * - wrappers
      - ``dse_sram_256x128``, ``dse_sram_256x32``, ``dse_sram_64x256``,
        ``dse_clock_gate``, ``dse_sync``, ``dse_reset_sync``
      - 500
+     - 127
+   * - top level
+     - ``dse``
+     -
+     - 28
+   * - total
+     -
+     - 48,000
+     - 53,230
 
-The estimates add up to 48,000 cells at a stash depth of 8. The binding
-cluster (table, learner, lookup, aging) carries the protocol and is written
+The plan put the stage 4 compares in ``dse_lookup``, and they are built in
+``dse_table_way`` beside the macros. The frame path came out about 30% above
+its estimate by about 40%, most of it in the parser, the byte summers and
+the egress slice. The binding
+cluster (table, learner, lookup, aging) carries the protocol and was written
 first.
 
 Frame path
@@ -94,9 +133,31 @@ share the single-port buffer that holds the frame while the other one fills.
   a frame may wait in its buffer for the learner.
 
 The path takes one frame in the larger of its write time and its walk plus
-emit time. An 11-beat DHCPv4 ACK writes in 11 cycles and walks and
-emits in about 20, so the path carries about one such frame every 20 cycles.
-A 146-byte DHCPv6 Reply (5 beats) takes about 14 cycles.
+emit time. The plan put an 11-beat DHCPv4 ACK at about 20 cycles. We measured
+the frame path in simulation on its own, with frames sent back to back,
+``m_axis_tready`` held high and a stand-in for the learner that answers every
+learn at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Cycles per frame (plan)
+     - Cycles per frame (measured)
+     - First beat in to first beat out (cycles)
+   * - DHCPv4 ACK, 332 bytes (11 beats), with a learn
+     - about 20
+     - 24.7
+     - 43
+   * - DHCPv4 DISCOVER, 341 bytes (11 beats), with option 82 inserted
+     - about 20
+     - 26.5
+     - 46
+
+The extra cycles over the plan come from the walk and the emission, which
+share the buffer's single port. A 146-byte DHCPv6 Reply (5 beats) is planned at
+about 14 cycles and has not been measured. The rate of the whole engine, with
+the real learner behind the frame path, has not been measured either.
 
 Binding table and lookup
 ------------------------
@@ -133,7 +194,8 @@ A request is accepted in cycle 0 and its response is driven in cycle 6.
        the matching stash address
      - centre
    * - 5
-     - address selected from the cycle 4 registers, stash first, registered
+     - address selected from the cycle 4 registers, stash first, with a removed
+       stash entry masking the table hits, registered
      - north edge
    * - 6
      - ``sg_rsp_*`` driven from the cycle 5 flops
@@ -143,19 +205,30 @@ The addresses are registered with the hit vector in cycle 4 because the next
 lookup overwrites the cycle 3 data registers one cycle later.
 
 Maintenance (learner, aging and the clear) takes all four banks for one cycle.
-The arbiter offers maintenance one fixed cycle in every eight, and
-``sg_req_ready`` is low exactly in the cycles whose lookups would read the
-macros in a granted slot, three cycles ahead of it. When aging and the
-learner both want a slot, they take turns, so neither can starve the other. The clear after a
-core reset ignores the arbiter and writes one bucket address a cycle.
+The arbiter in ``dse_table`` offers maintenance one fixed cycle in every eight
+(the cycle in which its three-bit phase count is 0). An operation owns the
+table from its first grant until its requester drops its active flag, so a read
+and the write that follows it are never split by the other requester, and the
+two never interleave on a bucket. When the learner and aging both ask for a new
+operation in the same window, they take turns. The one that did not start the
+last operation goes first, so neither can starve the other.
+
+``sg_req_ready`` is registered from the grant, so it is low only in the cycle
+after a granted window. That is the one cycle whose lookup would meet the
+maintenance access at the macros. A window that nobody takes leaves
+``sg_req_ready`` high. The clear after a core reset ignores the arbiter and
+writes one bucket address a cycle for 256 cycles.
 
 Learner and stash
 -----------------
 
-The stash holds ``STASH_DEPTH`` entries of 160 bits (a ``binding_t`` from
-``dse_pkg``), each with a 78-bit comparator on the lookup path. It holds learns
-not yet written and entries displaced by a kick, at most one entry per key.
-A stash hit wins over a table hit in a lookup.
+The stash holds ``STASH_DEPTH`` entries (4, set from the first synthesis, see
+*STASH_DEPTH*). Each entry is a key, an address, an expiry and the
+never-expires bit of a ``binding_t`` from ``dse_pkg``, with a kick count, the
+way its next kick comes from and a 78-bit comparator on the lookup path. It
+holds learns that found both buckets full and entries displaced by a kick, at
+most one entry per key. A stash hit wins over a table hit in a lookup. The
+states are those of ``dse_learner``.
 
 .. list-table::
    :header-rows: 1
@@ -166,49 +239,74 @@ A stash hit wins over a table hit in a lookup.
    * - free
      - holds nothing
    * - pending
-     - a learn of a new key, or a kick victim, waiting for insertion
-   * - inserting
-     - taken by the current maintenance operation, with its reads or write in
-       flight
-   * - draining
-     - written to the table and kept for three cycles for lookups that read
-       the macros just before the write, then freed
+     - a learn of a new key or a kick victim, waiting for insertion, and
+       also while its own insertion runs, up to the grant of its write
+   * - retiring
+     - written to the table, and kept for three cycles after the macro write
+       for lookups that read the macros just before it, then freed
    * - parked
-     - over the kick limit, waiting for aging to free a slot in one of its
-       buckets
+     - over the kick limit, waiting for an eviction to free a slot in one of
+       its buckets
+   * - removed
+     - cleared by a remove or by a purge of the sweep while its table copy is
+       invalidated. It matches lookups as a miss that wins over the table for
+       three cycles after the macro write, then it is freed
 
 Every entry that is not free counts in STATUS as in use, and parked entries
-count again as parked. Only one maintenance operation (a read and its writes)
-runs at a time, from the learner or from aging, so the two never interleave on
-a bucket. The learner's rules, in order:
+count again as parked. The learner is a single sequencer, so one operation
+runs at a time. From idle it starts, in this order of priority, a purge asked
+for by the sweep, the learn or remove of the waiting frame, and the insertion
+of a pending entry (or of a parked entry after an eviction). The rules below
+include the rule changes of the findings F1 to F6 of *Protocol model of the
+binding table*.
 
-#. Every learn, renewal, remove and victim is first matched against the stash.
-#. A learn of a key held in the stash updates that entry and is resolved at
-   once. If the entry's table write has already taken its data (inserting or
-   draining), the entry goes back to pending and is written again. An entry is
-   freed only when the table holds its latest contents.
-#. Otherwise both buckets are read. A learn of a key found in the table is
-   written in place and is resolved when the write is done. It never needs a
-   stash entry, so a renewal is never refused.
-#. A learn of a new key takes a stash entry when at least two are free, and is
-   resolved then. With fewer than two free it waits while any occupied entry
-   is not parked, and it is refused when every occupied entry is parked.
+#. A learn is first matched against the stash. A learn of a key held in the
+   stash updates that entry, is resolved at once and needs no table access.
+   When the entry is retiring, it goes back to pending with its kick count at
+   0 and is written again, so the update wins over the write that has already
+   taken the old data (F4). An entry is freed only when the table holds its
+   latest contents.
+#. Otherwise both buckets are read, and the learn is matched against the stash
+   again on the read data, because the operation ahead of it may have kicked
+   that very key into the stash (F3).
+#. A learn of a key found in the table is written in place and is resolved
+   when the write is done. It never needs a stash entry, so a renewal is never
+   refused. A learn of a new key whose buckets hold a free or expired slot is
+   written there, way 0 first and then slot 0, and is resolved when the write
+   is done.
+#. A learn of a new key that finds both buckets full takes a stash entry when
+   at least two are free, and is resolved then. With fewer than two free it is
+   refused when every occupied entry is parked. Otherwise it waits, and the
+   learner carries on with insertions until the stash changes.
 #. Insertion reads both buckets and fills, in order, the slot with the same
-   key, a free slot or an expired slot. With both buckets full it moves one
-   slot's binding into the free entry before the write that overwrites it,
-   then tries that victim in its other way. After ``KICK_LIMIT`` (8) kicks the
-   entry in hand parks.
+   key, a free slot or an expired slot. With both buckets full it moves the
+   binding of one slot in the entry's kick way into a free entry before the
+   write that overwrites it, and the victim later tries its other way. When
+   no entry is free, the kick waits and the insertion is tried again later
+   (F6). After ``KICK_LIMIT`` (8) kicks the entry in hand parks.
 #. A victim whose key is already in the stash is dropped as the older copy.
-#. A remove that matches a stash entry frees it in any state and invalidates
-   every table copy of that key, whatever its address. A remove that matches
-   no stash entry invalidates the table copy whose address matches.
-#. After every eviction the parked entries are tried again.
+   If that entry is retiring it goes back to pending.
+#. A remove is matched against the stash by key and by one of its addresses,
+   and the entry it matches is cleared in any state. When the table holds a
+   copy of the key, that copy is invalidated whatever its address and the
+   entry becomes removed in the cycle of that write (F2, F5). With no table
+   copy the entry is freed at once. A remove that matches no stash entry
+   invalidates the table copy whose address matches.
+#. When the sweep finds an expired stash entry, the learner purges it with a
+   read and a write of its own. The write invalidates any table copy of the
+   key, and the entry becomes removed in the same cycle (F1). A purge that
+   finds no table copy frees the entry at once.
+#. After every eviction by the sweep, and after a purge that invalidated a
+   table copy, the parked entries are tried again. A remove does not wake
+   them.
 
 One entry is always kept free for a victim, because a kick must place its
 victim before the write and the entry being written is freed only three cycles
 later. Parked entries can therefore fill every entry but that one, which is
 the only state in which a new key is refused. The usable depth for learns is
-``STASH_DEPTH - 1``.
+``STASH_DEPTH - 1``, or three entries. The ``table_full`` run fills one bucket
+pair and sees the first refusal at the eighth key of the pair, with three
+parked entries ahead of it.
 
 Aging
 -----
@@ -219,9 +317,12 @@ which for TICK_SHIFT 6 is 6.4 x 10^10 and just fits in 36 bits (6.87 x 10^10).
 The reset value of PRESCALE gives a tick of 1 s.
 
 A sweep step reads one bucket address in all four banks, and writes them back
-in the next slot only when a binding has expired. The same step checks one
-stash entry. SWEEP_RATE is at least 64 cycles, so aging takes at most two of
-every eight maintenance slots.
+in the next window only when a binding has expired. The write zeroes the wide
+word of each expired slot, which clears its valid bit. The same step asks the learner to
+check one stash entry, in order, and an expired entry is purged by the learner
+as a read and a write of its own. SWEEP_RATE is at least 64 cycles (8 windows),
+so the sweep takes at most two windows in eight, plus the purge of a stash
+entry when one has expired.
 
 A full sweep takes at most 256 x 65,535 cycles (16.8 ms), less than one tick at
 any TICK_SHIFT, so one tick of margin below the half range of the time base is
@@ -281,6 +382,8 @@ header entering the node.
      - 1
    * - total, against 12 in the specification
      - 8
+   * - measured, longest access in every testbench run
+     - 7
 
 The release of the handshake takes about four cycles after the response
 leaves (``req`` low seen by the core within 4 ns, ``ack`` low seen by the node
@@ -323,11 +426,21 @@ paths we expect to be hardest are below.
      - sixteen 16-bit words reduced by carry-save, end-around carry
      - 500
 
+The path the plan missed was the checksum sum of the frame path. At the first
+placement the parser and ingress sums failed setup by 111 ps and 54 ps,
+because the byte mask of a word was decoded in the same cycle as the sum. The
+masks are now built a cycle ahead and registered (run record R02). After
+placement with repair and ideal clocks, the worst ``clk`` path has 1.8 ps of
+slack, from ``u_parser/state`` into the parser's byte sum. The clock tree and
+the routed wires are expected to take it below zero, so repair after the clock
+tree must recover it.
+
 Every port is driven from or captured in a flop placed at its edge. Port
 delays count from the mean clock arrival at the registers, and registers on
 port paths must sit within 30 ps of that mean. That leaves the following
 inside the block (plan figures, with 20 ps of setup or 50 ps of
-clock-to-output).
+clock-to-output). The slack columns are the worst setup slack of each port
+group after placement, with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -336,22 +449,32 @@ clock-to-output).
      - Delay outside
      - Inputs (ps)
      - Outputs (ps)
+     - Placed slack, inputs (ps)
+     - Placed slack, outputs (ps)
    * - ``s_axis_*``
      - 400 ps
      - 520
      - 490
+     - 136
+     - 403
    * - ``m_axis_*``
      - 450 ps
      - 470
      - 440
+     - 140
+     - 314
    * - ``sg_*``
      - 550 ps
      - 370
      - 340
+     - 336
+     - 182
    * - ``ring_*``
      - 2.5 ns of 5 ns
      - 2,300
      - 2,270
+     - 2,086
+     - 2,190
 
 Inputs have a minimum delay of 0, so hold at FF needs the capture register's
 clock to stay near the mean. A few delay cells per input bit at most are
@@ -398,52 +521,98 @@ Sizes and margins
 Cell count and area
 ~~~~~~~~~~~~~~~~~~~
 
-- The unit estimates give 48,000 cells at ``STASH_DEPTH`` 8.
-- One stash entry costs about 500 cells (160 flops, a 78-bit comparator, the
-  input selects and its share of the address select) and 80 um2.
-- About 8,000 flops map to ``SDFHx1`` (1.35 x 0.27 um, 0.36 um2), which gives
-  2,900 um2. About 42,000 logic cells at an average of 0.08 um2 give
-  3,300 um2. Together they make about 6,200 um2.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - First synthesis
+   * - cells
+     - 48,000 at ``STASH_DEPTH`` 8
+     - 53,230 at ``STASH_DEPTH`` 4
+   * - flops
+     - about 8,000
+     - 9,686 (``DFFHQNx1``, 2,820 um2)
+   * - clock gates
+     -
+     - 71 (``ICGx1``)
+   * - cell area
+     - 6,200 um2
+     - 6,972.2 um2
+   * - cells per stash entry
+     - about 500
+     - about 980
+
+- The plan counted the flops as ``SDFHx1`` (1.35 x 0.27 um, 0.36 um2).
+  Synthesis maps them to ``DFFHQNx1`` (1.08 x 0.27 um, 0.29 um2), and the flow
+  swaps them for their scan twins after the floorplan, which adds about
+  700 um2 (see *Core size*).
+- The cost of a stash entry comes from the two depths of the first synthesis
+  (run record R01): 56,575 cells at depth 8 and 52,644 at depth 4, or about
+  980 cells an entry, against the plan's 500. An entry holds 159 flops of
+  binding, a 78-bit comparator on the lookup path, a second one for the
+  learner's own compares and the input selects.
 
 STASH_DEPTH
 ~~~~~~~~~~~
 
 ``STASH_DEPTH`` in ``dse_pkg`` is the sizing parameter, planned at 8 and
-accepted from 4 to 16. After the first synthesis it is set to the depth that
-brings the cell count nearest 50,000, at about 500 cells an entry, and held
-within that range. The depth also sets the occupancy at which a learn can be
-refused, because refusal needs ``STASH_DEPTH - 1`` parked entries. A deeper
-stash lengthens the cycle 4 compare and stash address select by one
-multiplexer level from 8 to 16 entries, which the budget above covers.
+accepted from 4 to 16. After the first synthesis it was set to the depth that
+brings the cell count nearest 50,000 (run record R01). Depth 8 gave 56,575
+cells and depth 4 gave 52,644, so ``STASH_DEPTH`` is 4. The depth also sets the
+occupancy at which a learn can be refused, because refusal needs
+``STASH_DEPTH - 1`` parked entries, three at depth 4. The testbench passes at
+depths 4, 8 and 16. At depth 4 the cycle 4 compare and the stash address
+select are one multiplexer level shorter than planned.
 
 Throughput and learn rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured (``workload`` run)
+   * - lookups accepted of 1,000 offered, one a cycle
+     - at least 875
+     - 969
+   * - lookup latency (cycles)
+     - 6
+     - 6
+
 - Maintenance holds at most one cycle in eight, so with a request offered every
   cycle at least 7/8, or 875 in 1,000, are accepted. The workload run prints
-  this as ``FIGURE lookup_permille``. Its window starts after the post-reset
-  clear.
-- The latency is fixed at ``LOOKUP_LATENCY`` = 6 cycles.
-- A learn costs a read slot and a write slot, 16 cycles with no kick, and each
-  kick adds another 16. With aging at its highest rate (two slots in eight)
-  learning still gets six slots in eight, one learn per 21 cycles.
-- A burst of Replies arrives at about one per 14 cycles, faster than learns
-  drain. The stash then fills and the frame path back-pressures ``s_axis``,
-  so a learn is refused by table occupancy and never by the arrival rate.
+  the accepted share as ``FIGURE lookup_permille`` and the longest latency as
+  ``FIGURE lookup_latency_cycles``. Its window starts after the post-reset
+  clear. The measured share is higher than the bound because only granted
+  windows hold a lookup.
+- A learn costs a read window and a write window, 16 cycles with no kick. A
+  kick puts its victim into the stash before its write, which moves the write
+  one window later, and the victim's own insertion is a new operation. With
+  aging at its highest rate (two windows in eight) learning still gets six
+  windows in eight, one learn per 21 cycles.
+- A burst of Replies arrives at about one per 14 cycles (plan figure), faster
+  than learns drain. The stash then fills and the frame path back-pressures
+  ``s_axis``, so a learn is refused by table occupancy and never by the arrival
+  rate. The ``table_full`` run sends 64 Replies back to back into an empty
+  table and checks that every one leaves.
 - With two ways, two slots a bucket and a kick limit of 8, we expect the first
-  parked entries at roughly 80 to 90% occupancy. The ``table_full`` run
-  measures it.
+  parked entries at roughly 80 to 90% occupancy. No run measures this yet. The
+  ``table_full`` run fills a single bucket pair, not the whole table.
 
 Margins kept for the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Clock insertion, 24 ps below the 350 ps limit (see *Clock tree*).
-- SLVT, at most 20% of cells in the frozen build against the limit of 32%.
-- Changed instances, at most 10% (about 5,000 cells). The banned cells (AO,
+- Clock insertion, 24 ps below the 350 ps limit (see *Clock tree*). The tree
+  is not built yet.
+- SLVT, at most 20% of cells in the frozen build against the limit of 32%. The
+  first synthesis already has 21.0% SLVT (see *Vt plan*).
+- Changed instances, at most 10% (about 5,300 cells). The banned cells (AO,
   OA, AOI and OAI cells with a three-input term, and XOR and XNOR below x1)
-  are counted in the first synthesis cell report. Above about 4,000 the ECO
-  limit is at risk, and the compare and checksum logic, which are rich in
-  XOR, are the first place to look.
+  are counted in the synthesis cell report. The first synthesis has 295 of
+  them (``AO31``, ``AO32``, ``AO33``, ``OA31`` and ``OA33``) and no XOR or
+  XNOR below x1. Above about 4,000 the ECO limit would be at risk.
 
 Clocks and modes
 ----------------
@@ -521,24 +690,32 @@ request until it sees ``ack`` low. Neither reset waits on the other, so the two
 may be applied together or overlapped in any way with the same minimum lengths.
 
 After ``core_rst`` ends, the clear writes all 256 bucket addresses in 256
-cycles while ``clearing`` is high. ``s_axis_tready`` and ``sg_req_ready`` rise
-in the cycle after it ends, and the node stops answering ERROR once it sees
+cycles while ``clearing`` is high. ``sg_req_ready`` rises in the cycle after
+the clear ends. ``s_axis_tready`` rises two cycles later, because the frame
+path's enable is registered once from ``clearing`` and ``s_axis_tready`` is
+registered again behind it. The node stops answering ERROR once it sees
 ``core_busy`` low.
 
 DFT
 ---
 
-- Full scan. The flow swaps each flop for its scan twin and stitches the
-  chains by location, chains 0 to 7 in ``clk`` and chain 8 in ``ring_clk``.
-- About 7,800 flops in ``clk`` give chains of about 1,000, so one load takes
-  about 10 us at 100 MHz. The ring chain holds about 200 flops.
-- ``SDFH`` has only QN, so every stage inverts. The scan shift simulation
-  checks the expected pattern through every chain.
-- The frozen build adds ``DFFHQx4`` to the stock dont-use list, because it has
-  Q and no scan twin. Flops then map to ``DFFHQN``, whose twin is ``SDFH``.
+- Full scan. The flow swaps each flop for its scan twin after the floorplan
+  and stitches the chains by location after global placement, chains 0 to 7
+  in ``clk`` and chain 8 in ``ring_clk``.
+- The placed build has 9,686 scan flops. The eight ``clk`` chains hold 1,194
+  to 1,196 flops each (about 1,194), and the ring chain 131. One load takes
+  1,196 shift cycles, or 12 us at 100 MHz. The plan expected about 7,800 flops
+  in ``clk`` and 200 in the ring chain.
+- ``SDFH`` has only QN, so every stage inverts. The plan check of the placed
+  database (``make check-plan``) traces every chain from its ``scan_in`` to
+  its ``scan_out`` and fails on a flop without a scan twin or on no chain. No
+  shift simulation of the netlist has been run yet.
+- ``DFFHQx4`` has Q and no scan twin, so it is on the dont-use list of every
+  flow stage. Synthesis maps every flop to ``DFFHQNx1``, whose twin is
+  ``SDFHx1``, and the swap leaves no plain flop.
 - Every register group with an enable is clocked through ``dse_clock_gate``
-  (``ICGx1``). Its test enable is ``scan_en``, so every gate is open in shift
-  and works normally in capture. Port registers are not gated.
+  (``ICGx1``, 71 in all). Its test enable is ``scan_en``, so every gate is open
+  in shift and works normally in capture. Port registers are not gated.
 - The SRAM chip enables are held low while ``scan_en`` is high, to avoid
   writing shift data into the table.
 - Scan paths are flop to flop with no logic, so shift hold at FF depends on the
@@ -551,75 +728,155 @@ Core size
 ~~~~~~~~~
 
 The core follows from 52% utilization, counting cells and macros, at 1.6:1.
-With 6,200 um2 of cells and 10,135 um2 of macros the core is 16,335 / 0.52 =
-31,400 um2, which at 1.6:1 is about 224 x 140 um. The flow rounds it to the
-site grid. The outline is fixed at RTL freeze.
+The floorplan stage computes it from the synthesized netlist.
 
-Placement
-~~~~~~~~~
+- The first synthesis gives 6,972.2 um2 of cells and 10,134.6 um2 of macros,
+  17,106.8 um2 in all, so the core needs 17,106.8 / 0.52 = 32,898 um2.
+- At 1.6:1 that is 143.4 um tall. The height is rounded to a whole number of
+  2.16 um steps (eight rows and 45 M4 tracks), so that macros set flush with
+  the core edges stand on the track grid. That gives 66 steps, or 142.56 um.
+- The width is 1.6 x 142.56 = 228.096 um, exactly 4,224 sites.
+- The core is 228.096 x 142.56 um (32,517.4 um2, 528 rows) and the starting
+  utilization is 52.6%. A margin of 2.16 um on every side keeps the pins clear
+  of the end caps, so the die is 232.416 x 146.88 um.
+- The floorplan stage stops with an error if the core is under 140 um tall,
+  because the two macro rows and their halos then leave no cell rows between
+  them.
+
+The utilization counts the flops as ``DFFHQNx1``. The scan swap adds about
+700 um2, and taps, end caps and repair buffers add the rest. After placement
+the cells take 8,116.8 um2 and the utilization is 56.1%. The outline is fixed
+at RTL freeze.
+
+Macro placement
+~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
-   north                           sg_* pins over chC
+   north                     sg_* pins within 24 um of the centre
    +--------------------------------------------------------------------------+
-   | regs [W0S0 MY]ch0[W0S1 R0] [A0 MY]chC[A1 R0] [W1S0 MY]ch1[W1S1 R0]       |
-   |                                                           learner, aging |
-   |  rx                       lookup merge, stash                            |
-   |--------------------------------------------------------------------------|
-   | [F0 MY]chF[F1 R0]  ring  parser     inserter (rotator column)       tx   |
+   |      [W0S0 MY]ch0[W0S1 R0] [N0 MY]chC[N1 R0] [W1S0 MY]ch1[W1S1 R0]       |
+   |                                                                          |
+   |------------------------------ 28 rows -----------------------------------|
+   |  [F0 MY]chF[F1 R0]                                                       |
    +--------------------------------------------------------------------------+
-   clk at the southwest corner, ring, reset and scan pins on the south edge
+   clk at the southwest corner, ring, reset and test pins along the south edge
 
-- The four wide macros and the two stacks of two narrow macros (A0 for way 0,
-  A1 for way 1, each stack 84 um tall) form one row along the north edge,
-  centred on the core. Way 0 is on the west and way 1 on the east.
-- The macros are mirrored in pairs so that their pin edges face a shared
-  channel. Channels ch0 and ch1 (10 um) hold their bank pair's address
-  registers and read data registers. The centre channel chC is 20 um wide
-  because it also holds the ``sg_`` capture and response flops under their
-  pins.
-- Edges without pins abut with a 2 um halo. The row is about 132 um wide
-  (83.6 um of macros, 40 um of channels, two 4 um gaps), which leaves about
-  46 um on each side for ``dse_regs`` on the west and the learner and aging on
-  the east.
-- The frame store sits along the south edge at the west, with F0 and F1
-  facing the channel chF. ``dse_rx`` sits above it, near the ``s_axis`` pins.
-- The frame runs west to east along the south half, and the lookup merge and
-  the stash sit under the centre of the table row. The stash belongs to the
-  learner but is placed with the merge, because the cycle 4 compare needs it.
-- The frame store lies partly under way 0's banks. The two rows take
-  84.0 + 46.8 = 130.8 um of the 140 um, and 5.2 um remain inside the halos,
-  about 19 rows of cells. If the first synthesis gives less than about
-  5,000 um2 of cells, the core is under 135 um tall, and the frame store moves
-  west of the table row.
+``flow/macros.tcl`` places the macros from their LEF sizes and fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 18 20
+
+   * - Instance
+     - Macro
+     - Lower left (um)
+     - Orientation
+   * - ``u_table/u_way0/g_slot[0].u_wide`` (W0S0)
+     - ``fakeram_256x128``
+     - 40.408, 60.720
+     - MY
+   * - ``u_table/u_way0/g_slot[1].u_wide`` (W0S1)
+     - ``fakeram_256x128``
+     - 77.128, 60.720
+     - R0
+   * - ``u_table/u_way0/g_slot[0].u_narrow``
+     - ``fakeram7_256x32``
+     - 97.848, 102.720
+     - MY
+   * - ``u_table/u_way0/g_slot[1].u_narrow``
+     - ``fakeram7_256x32``
+     - 97.848, 60.720
+     - MY
+   * - ``u_table/u_way1/g_slot[0].u_narrow``
+     - ``fakeram7_256x32``
+     - 126.208, 102.720
+     - R0
+   * - ``u_table/u_way1/g_slot[1].u_narrow``
+     - ``fakeram7_256x32``
+     - 126.208, 60.720
+     - R0
+   * - ``u_table/u_way1/g_slot[0].u_wide`` (W1S0)
+     - ``fakeram_256x128``
+     - 138.568, 60.720
+     - MY
+   * - ``u_table/u_way1/g_slot[1].u_wide`` (W1S1)
+     - ``fakeram_256x128``
+     - 175.288, 60.720
+     - R0
+   * - ``u_frame_store/g_buffer[0].u_sram`` (F0)
+     - ``fakeram7_64x256``
+     - 26.160, 2.160
+     - MY
+   * - ``u_frame_store/g_buffer[1].u_sram`` (F1)
+     - ``fakeram7_64x256``
+     - 79.410, 2.160
+     - R0
+
+- The four wide macros and the two stacks of two narrow macros (N0 for way 0,
+  N1 for way 1, each stack 84 um tall) form one row flush with the north edge
+  of the core, centred on it. Way 0 is on the west and way 1 on the east.
+- Every macro has its pins on its west edge in R0, so the macros are mirrored
+  in pairs (MY, then R0) with their pin edges facing a shared channel. All
+  four channels (ch0, chC, ch1 and chF) are 20 um wide. They hold the bank
+  pair's address and read data registers, and chC also the ``sg_`` capture and
+  response flops under their pins.
+- The backs of neighbouring pairs stand two 2 um halos apart (4 um), so no row
+  is left between them. The row is 4 x 16.72 + 2 x 8.36 + 3 x 20 + 2 x 4 =
+  151.6 um wide, which leaves 38.25 um of core on each side.
+- The frame store is flush with the south edge, 24 um in from the west edge of
+  the core to leave room for ``dse_rx`` beside the ``s_axis`` pins. F0 and F1
+  face the channel chF and span 86.5 um, under way 0's banks.
+- The table row ends 60.72 um above the die origin and the frame store 48.96
+  um, so 11.76 um separate them. Inside the halos 7.76 um remain, 28 rows of
+  cells.
+- A soft blockage 4 um on each side of the open end of each channel keeps
+  global placement off the channel mouths, where the wires into the channel
+  meet and global routing would overflow.
+- The standard cells are placed by timing-driven global placement with no
+  fences or regions. The plan's arrangement of the units (registers west of
+  the table row, learner and aging east of it, the stash beside the lookup
+  merge, the frame path west to east along the south half) is left to the
+  placer.
 - The macros obstruct M1 to M4 only, so buses cross them on M5 to M7.
 
 Pins
 ~~~~
+
+``flow/pins.tcl`` places the pins on M4 and M6 on the west and east edges and
+on M5 and M7 on the north and south edges, at least two tracks apart. Each bus
+keeps its bit order in groups of 64 pins.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Span (um from the die's southwest corner)
    * - west
-     - ``s_axis_*`` (322), beside ``dse_rx``
+     - ``s_axis_*`` (322)
+     - 7.3 to 95.5 (5% to 65% of the height), level with ``dse_rx`` and the
+       frame store
    * - east
-     - ``m_axis_*`` (322), beside ``dse_tx``
+     - ``m_axis_*`` (322)
+     - 7.3 to 95.5, level with ``dse_tx``
    * - north
-     - ``sg_*`` (146), over chC
-   * - south, west half
-     - ``clk`` at the corner, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
-       ``ring_in_*`` and ``ring_out_*`` (66), ``test_mode``, ``scan_en``,
-       ``scan_in`` and ``scan_out`` (18)
-
-The ring, reset and test pins sit just east of the frame store, beside the ring
-node, and the clock trunk leaves the corner over F0 on M6 and M7.
+     - ``sg_*`` (146)
+     - 92.2 to 140.2, within 24 um of the centre, over chC
+   * - south
+     - ``clk``
+     - 2.2 to 4.0, at the corner
+   * - south
+     - ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in_*`` and
+       ``ring_out_*`` (66), ``test_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out`` (18)
+     - 6.0 to 104.6 (45% of the width), under the frame store
 
 Clock tree
 ----------
 
-``clk`` enters at the southwest corner. A trunk of our own buffers on M6 and
+The tree is not built yet, so this section is the plan. ``clk`` enters at
+the southwest corner. A trunk of our own buffers on M6 and
 M7, with a non-default rule, runs to a central tap under the table row, and a
 balanced tree serves both halves from there. Every sink sits at the same
 depth. A gated group has its ICG where a free group has a buffer, and every
@@ -653,18 +910,70 @@ the 210 ps below the tap (about 11 ps). Port registers must also sit within
 30 ps of the mean arrival, and clock pin slew at the typical corner must stay
 within 60 ps. Clock buffers may be SLVT, counted in the 32%.
 
-``ring_clk`` has its own small tree from its south pin for about 200 flops.
+``ring_clk`` has its own small tree from its south pin for 131 flops and the
+ring chain.
 The insertion and skew limits apply to ``clk``, but the ring port registers
 must also sit within 30 ps of their own mean arrival.
 
 Power grid and IR drop
 ----------------------
 
-- M1 rails follow the cell rows.
-- M5 and M6 straps run over the core and the macros, whose supply pins are on
-  M4. Over the frame store the M5 and M6 pitch is halved.
-- M8 and M9 straps carry the supply to the block pins on M9. Signals stay on
-  M1 to M7.
+``flow/pdn.tcl`` builds one grid over the core and a macro grid for the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - east to west
+     - 0.018
+     - 0.54
+     - rails on the cell rows, doubled on M2 as the kit's cells expect
+   * - M5
+     - north to south
+     - 0.12
+     - 5.4
+     - straps over the core and the macros, joined to the macro supply pins
+       on M4
+   * - M6
+     - east to west
+     - 0.288
+     - 5.4
+     - straps over the core and the macros
+   * - M7
+     - north to south
+     - 0.544
+     - 21.6
+     - straps that join M6 to M8
+   * - M8
+     - east to west
+     - 1.6
+     - 21.6
+     - straps
+   * - M9
+     - north to south
+     - 1.6
+     - 21.6
+     - straps and the block's supply pins
+
+- In ASAP7, M6 and M8 both run east to west. Two parallel layers cross
+  nowhere, so vias between them could only land where straps happen to
+  overlap. Sparse M7 straps run north to south across both and carry the
+  connection.
+- The stock via arrays above M6 break the deck's cut spacing, so the M6 to M7
+  and M8 to M9 connections have a cut pitch of their own (0.078 um and
+  0.114 um).
+- The macro grid connects the SRAMs' M4 supply pins to the M5 straps that
+  cross them, with the same 2 um halo as the placement.
+- The pitch is the same over the whole core. The plan halved the M5 and M6
+  pitch over the frame store, and the IR-drop analysis, which has not been
+  run, will show whether that load needs it.
+- Signals route on M2 to M7 and the clock on M4 to M7, so M8 and M9 carry the
+  supply only.
 
 IR drop is analysed at the typical corner (0.70 V), so the 2% limit is 14 mV
 on each rail, measured from the M9 pins.
@@ -693,8 +1002,30 @@ straps, 4 mV in the vias and rails, and 2 mV of margin.
 Vt plan
 -------
 
-- Synthesis maps to LVT. Flops, clock gates and most logic stay LVT.
-- Timing repair may move cells to SLVT only where slack needs it. We aim for
-  at most 20% SLVT in the frozen build, against the limit of 32%, to leave
-  room for the ECO.
-- Cells with slack to spare after routing may move to RVT for leakage.
+Synthesis maps to all three flavours of the kit, LVT first, so the flops
+(``DFFHQNx1``) and the clock gates (``ICGx1``) are LVT and the logic takes
+whichever flavour meets timing. The first synthesis split the 53,220 standard
+cells as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Cells
+     - Share
+   * - RVT
+     - 30,019
+     - 56.4%
+   * - LVT
+     - 12,019
+     - 22.6%
+   * - SLVT
+     - 11,182
+     - 21.0%
+
+- The plan aimed for at most 20% SLVT in the frozen build, against the limit
+  of 32%, to leave room for the ECO. Synthesis is already above that aim, so
+  timing repair after the clock tree should move cells to SLVT only where
+  slack needs it, and cells with slack to spare after routing may move to RVT
+  for leakage.
+- Clock buffers may be SLVT and count in the 32%.

@@ -460,3 +460,19 @@ Each counterexample is written for the top-level testbench in
      - release of retiring entries
    * - ``model_register_addresses.txt``
      - DR8
+
+Differences from the RTL
+------------------------
+
+The learner as built is stricter than the message model in three places, so the
+model covers more interleavings than the RTL can produce, and not the other way
+round:
+
+- The RTL takes a frame request only when the learner is idle. The model lets a
+  learn of a key held in the stash resolve while an insertion holds the slot.
+- The RTL matches a remove against the stash before its read, which is safe
+  because one operation runs at a time. The model matches it on the read data
+  (the F3 fix).
+- The RTL retries a kick that found no free entry without waiting for a
+  retiring entry. The model lets the kick wait only while an entry is retiring
+  (F6), so the bound on that wait is not checked for the RTL.

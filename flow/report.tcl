@@ -125,4 +125,4 @@ close $table
 
 # PICTURE
 save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(DSE_ROOT)/build/flow/dse_placed.png
+  $reports/placed.png
