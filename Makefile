@@ -121,7 +121,7 @@ floorplan: $(BUILD)/2_6_scan.odb
 place: $(BUILD)/3_4_report.done
 
 # CHECKS
-CI_STEPS := function ci-flow early check-plan check-plan-fails
+CI_STEPS := function ci-flow early check-plan check-plan-fails xcheck xcheck-fails scan-shift
 
 ci:
 	@passed=0; failed=0; \
@@ -155,6 +155,7 @@ model:
 	$(MAKE) -C model model
 
 -include flow/backend.mk
+-include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)

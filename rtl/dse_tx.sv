@@ -59,8 +59,16 @@ module dse_tx
     if (main_free & (skid_valid | accept)) begin
       m_axis_tdata <= skid_valid ? skid_data : in_data;
       m_axis_tkeep <= skid_valid ? skid_keep : in_keep;
-      m_axis_tlast <= skid_valid ? skid_last : in_last;
       m_axis_tuser <= skid_valid ? skid_user : in_user;
+    end
+  end
+
+  // The last flag is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (main_free & (skid_valid | accept)) begin
+      m_axis_tlast <= skid_valid ? skid_last : in_last;
     end
   end
 

@@ -59,4 +59,15 @@ overflow and DRC are only measured once a tree or routing exists.
      -
      - :doc:`r04_mutants`
 
+   * - R05
+     - 1da4fc8 and after
+     - four-state reset check, scan shift on the R03 netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r05_own_checks`
+
 Files: ``placed.png`` is the placed layout of R03.

@@ -1,0 +1,26 @@
+.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails
+
+# FOUR-STATE RESET CHECK
+xcheck: | $(LOGS)
+	python3 scripts/xcheck/run_xcheck.py --work $(BUILD)/xcheck 2>&1 | tee $(LOGS)/xcheck.log
+
+# Resets of one clk and one ring_clk cycle are shorter than the specification's, and must leave
+# outputs unknown.
+xcheck-fails: | $(LOGS)
+	! python3 scripts/xcheck/run_xcheck.py --work $(BUILD)/xcheck_fails +core_reset_ns=1 +ring_reset_ns=5 \
+		2>&1 | tee $(LOGS)/xcheck_fails.log
+
+# SCAN SHIFT
+# The final netlist is taken once it exists, else the placed one is written out.
+SCAN_NETLIST = $(if $(wildcard $(BUILD)/6_final.v),$(BUILD)/6_final.v,$(BUILD)/scan_shift/3_3_place.v)
+
+scan-shift: place | $(LOGS)
+	mkdir -p $(BUILD)/scan_shift
+	test -f $(BUILD)/6_final.v || $(OPENROAD) scripts/scan_shift/write_netlist.tcl 2>&1 | tee $(LOGS)/scan_shift_netlist.log
+	python3 scripts/scan_shift/run_scan_shift.py --work $(BUILD)/scan_shift $(SCAN_NETLIST) 2>&1 | tee $(LOGS)/scan_shift.log
+
+# Two flops of chain 0 get each other's scan input in a copy of the netlist, and the chain
+# table stays that of the real one, so the shift must break.
+scan-shift-fails: scan-shift
+	! python3 scripts/scan_shift/run_scan_shift.py --swap --work $(BUILD)/scan_shift_fails $(SCAN_NETLIST) \
+		2>&1 | tee $(LOGS)/scan_shift_fails.log

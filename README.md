@@ -27,6 +27,9 @@ in `runs/`), unless the table names another run.
 - Self-checking testbench with a reference model: all twelve runs pass under
   `signoff run --only lock,design,bench` in about 30 s; coverage and the mutant
   bars pass (R04).
+- The four-state reset check (Icarus) and the scan shift simulation through all
+  nine chains of the placed netlist, both in CI and each seen to fail on a bad
+  input (R05).
 - Constraints for `func` and `shift`, and the flow through detailed placement:
   placed setup slack +1.8 ps at SS with ideal clocks, no unconstrained endpoint,
   `signoff run --early` passes in both modes, the floorplan and scan plan check
@@ -37,8 +40,8 @@ in `runs/`), unless the table names another run.
 - Clock tree with the planned trunk from the southwest corner, routing on M1 to
   M7, fill, GDS, and `signoff run signoff/dse.toml` on the routed block. Every
   check that needs them stands in `signoff/pending`.
-- The project's own scripts for scan shift through every chain, the four-state
-  reset simulation, and clock insertion and skew at every corner.
+- The project's own clock insertion and skew check at every corner, and the scan
+  shift simulation on the final netlist (it passes on the placed one, R05).
 - RTL freeze, the late-kit ECO and the hand-off views (GDS, LEF, Liberty,
   netlist, SPEF, SDC).
 
@@ -93,7 +96,7 @@ in `runs/`), unless the table names another run.
 | `model/` | Murphi models of the binding-table protocol (`make model`) |
 | `constraints/` | the SDC, by mode (`func`, `shift`, and the flow's own reading) |
 | `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to detailed placement |
-| `scripts/` | the project's own checks (floorplan and scan plan) and the stage keys |
+| `scripts/` | the project's own checks (floorplan and scan plan, four-state reset, scan shift) and the stage keys |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | the interface specification, the plan, the review table, integration notes, the protocol model |
 | `runs/` | the runs table, run records, the layout picture and report excerpts |
@@ -109,7 +112,7 @@ model` also needs Debian's `rumur`, which it installs. No other package is fetch
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan plan check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan plan check, the four-state reset check and the scan shift simulation |
 | `make synth`, `make floorplan`, `make place` | the front end, each stage keyed on the content of its inputs |
 | `make model` | the protocol models (outside CI) |
 
