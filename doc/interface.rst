@@ -394,6 +394,8 @@ Source-guard port
   at least 875 of every 1,000 are accepted.
 - A lookup returns the stash's copy of a key when there is one, else the
   table's.
+- ``sg_rsp_hit`` and ``sg_rsp_addr`` carry no meaning while ``sg_rsp_valid``
+  is 0, and the data plane must not sample them then.
 
 Register ring
 -------------
