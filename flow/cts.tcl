@@ -59,9 +59,9 @@ proc centre_of {sinks} {
   return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
-# One leaf buffer for each cluster of sinks on the net, so that every register sits exactly one
-# buffer below its gate or group buffer. Clusters are kept to 24 sinks within 20 um, which
-# holds the clock-pin slew down.
+# Below each gate or group buffer, a level of mid buffers and then a level of leaves, so that
+# every register sits at the same depth. Leaves take 24 sinks within 20 um, which holds the
+# clock-pin slew down; a mid buffer takes up to six leaves, which keeps the gate's load light.
 proc add_leaves {net prefix} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -70,6 +70,7 @@ proc add_leaves {net prefix} {
     }
   }
   set count 0
+  set inputs {}
   foreach cluster [split_sinks $sinks 24 [microns 20]] {
     lassign [centre_of $cluster] x y
     set leaf [add_buffer BUFx12f_ASAP7_75t_SL ${prefix}_leaf_$count $net $x $y]
@@ -78,9 +79,21 @@ proc add_leaves {net prefix} {
       $sink disconnect
       $sink connect $output
     }
+    lappend inputs [$leaf findITerm A]
     incr count
   }
-  return $count
+  set mids 0
+  foreach cluster [split_sinks $inputs 6] {
+    lassign [centre_of $cluster] x y
+    set mid [add_buffer BUFx12f_ASAP7_75t_SL ${prefix}_mid_$mids $net $x $y]
+    set output [[$mid findITerm Y] getNet]
+    foreach input $cluster {
+      $input disconnect
+      $input connect $output
+    }
+    incr mids
+  }
+  return $mids
 }
 
 # MACRO CLOCK PINS
@@ -138,7 +151,7 @@ foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set count [add_leaves $gated [$gate getName]]
   incr leaves $count
-  set drive [expr {$count <= 2 ? "ICGx1" : $count <= 4 ? "ICGx2" : $count <= 8 ? "ICGx3" : "ICGx5"}]
+  set drive [expr {$count <= 1 ? "ICGx1" : $count <= 3 ? "ICGx2" : $count <= 5 ? "ICGx3" : "ICGx5"}]
   set leaf_pins [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   lassign [centre_of $leaf_pins] x y
   $gate swapMaster [$db findMaster ${drive}_ASAP7_75t_SL]
@@ -170,7 +183,7 @@ foreach group [split_sinks $free 140] {
   incr leaves [add_leaves $net clock_group_$groups]
   incr groups
 }
-puts "cts: [llength $gates] gates, $groups free groups, $leaves leaves under the tap"
+puts "cts: [llength $gates] gates, $groups free groups, $leaves mid buffers under the tap"
 
 foreach iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] ne "clock_trunk_0"} {
@@ -197,11 +210,11 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # MACROS ONTO THE REGISTER TREE
-# Each SRAM gets a leaf of its own at its clock pin, on the nearest free group, so that it sits
-# at the registers' depth without loading their leaves.
+# Each SRAM gets a leaf of its own at its clock pin, on the nearest mid buffer of a free group,
+# so that it sits at the registers' depth without loading their leaves.
 set group_buffers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_group_[0-9]+$} [$inst getName]]} {
+  if {[regexp {^clock_group_[0-9]+_mid_[0-9]+$} [$inst getName]]} {
     lappend group_buffers $inst
   }
 }

@@ -136,7 +136,7 @@ begin
   return 0;
 end;
 
--- STASH HELPERS
+-- STASH FUNCTIONS
 function in_stash(k: key_t): boolean;
 begin
   for e: entry_t do

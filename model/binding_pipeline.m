@@ -114,7 +114,7 @@ var
 
   ghost: array [key_t] of answer_t;
 
--- HELPERS
+-- FUNCTIONS
 procedure clear_cell(var c: cell_t);
 begin
   c.valid := false;

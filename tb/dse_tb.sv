@@ -1147,7 +1147,7 @@ module dse_tb;
     end
   endtask
 
-  // FRAME HELPERS
+  // FRAME BUILDERS
   function automatic frame_item item_for(string name, byte_q data, bit dir, key_t key);
     frame_item it = new;
     it.id = next_frame_id++;
