@@ -98,7 +98,7 @@ proc add_leaves {net prefix} {
 
 # MACRO CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks them well ahead of
-# the registers. Their clock pins come off here and join the register leaves once the tree is built.
+# the registers. Their clock pins come off here and join the register tree once it is built.
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -108,8 +108,8 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK
-# clk enters at the southwest corner. Three buffers carry it north of the frame store and east
-# through the gap under the table row to the tap, with a double-width rule on the wires. The
+# clk enters at the southwest corner. Three buffers carry it north over the west end of the frame
+# store and east through the gap under the table row, with a double-width rule on the wires. The
 # tree builder's root buffer stands at the tap.
 set clock_net [[$block findBTerm clk] getNet]
 set clock_loads {}
@@ -137,8 +137,8 @@ foreach net $trunk_nets {
 }
 
 # GATED GROUPS
-# Each clock gate moves to the middle of its registers and drives one level of leaves. Gates
-# with many leaves are sized up here, since the ICG dont-use keeps the repair from doing it.
+# Each clock gate moves to the middle of its mid buffers. Gates with several mid buffers are sized
+# up here, since the ICG dont-use keeps the repair from doing it.
 set gates {}
 foreach iterm $clock_loads {
   set inst [$iterm getInst]
@@ -146,14 +146,14 @@ foreach iterm $clock_loads {
     lappend gates $inst
   }
 }
-set leaves 0
+set mids 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set count [add_leaves $gated [$gate getName]]
-  incr leaves $count
+  incr mids $count
   set drive [expr {$count <= 1 ? "ICGx1" : $count <= 3 ? "ICGx2" : $count <= 5 ? "ICGx3" : "ICGx5"}]
-  set leaf_pins [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  lassign [centre_of $leaf_pins] x y
+  set mid_pins [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [centre_of $mid_pins] x y
   $gate swapMaster [$db findMaster ${drive}_ASAP7_75t_SL]
   set master [$gate getMaster]
   $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -180,10 +180,10 @@ foreach group [split_sinks $free 140] {
     $sink disconnect
     $sink connect $net
   }
-  incr leaves [add_leaves $net clock_group_$groups]
+  incr mids [add_leaves $net clock_group_$groups]
   incr groups
 }
-puts "cts: [llength $gates] gates, $groups free groups, $leaves mid buffers under the tap"
+puts "cts: [llength $gates] gates, $groups free groups, $mids mid buffers under the tap"
 
 foreach iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] ne "clock_trunk_0"} {
@@ -245,8 +245,8 @@ estimate_parasitics -placement
 
 # LATENCY TRIM
 # Small groups near the branch ends arrive well ahead of the large gated groups. Each group whose
-# registers arrive more than a pad early at the slow corner gets delay buffers ahead of its gate
-# or group buffer, one a round.
+# registers arrive at the slow corner more than 30 ps before the 90th percentile of the groups
+# gets a delay buffer ahead of its gate or group buffer, one a round.
 proc group_of {pin} {
   set net [$pin net]
   for {set depth 0} {$depth < 6} {incr depth} {

@@ -25,27 +25,26 @@ save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {N
 
 # EXTRACTION
 # The platform gives M8 and M9 no resistance, so they take the extraction rules' values here.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/6_final.spef
-read_spef $::env(BUILD_DIR)/6_final.spef
+
+# The kit has one RC set, read once for each corner.
+read_spef -corner slow $::env(BUILD_DIR)/6_final.spef
+read_spef -corner fast $::env(BUILD_DIR)/6_final.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(DSE_ROOT)/constraints/dse.sdc
 set_propagated_clock [all_clocks]
 
 # REPORTS
-set summary [open $::env(BUILD_DIR)/reports/6_final_timing.txt w]
-foreach corner {slow fast} {
-  foreach side {max min} {
-    set path [find_timing_paths -path_delay $side -corner $corner]
-    set slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-    puts $summary "$corner $side worst slack $slack"
-  }
-}
-close $summary
+set reports $::env(BUILD_DIR)/reports
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $reports/6_final_setup_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end > $reports/6_final_hold_fast.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 -format end > $reports/6_final_hold_slow.txt
+report_checks -path_delay max -scenes fast -group_path_count 5 -format end > $reports/6_final_setup_fast.txt
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1

@@ -70,4 +70,15 @@ overflow and DRC are only measured once a tree or routing exists.
      -
      - :doc:`r05_own_checks`
 
+   * - R06
+     - 1c0aff2 (R02 placement)
+     - clock tree and global route
+     - -199.9
+     - -25,731
+     - -0.7
+     - 0
+     - not measured
+     - not measured
+     - :doc:`r06_backend_first_pass`
+
 Files: ``placed.png`` is the placed layout of R03.

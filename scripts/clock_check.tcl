@@ -16,7 +16,8 @@ set_propagated_clock [all_clocks]
 if {$spef eq "placement"} {
   estimate_parasitics -placement
 } elseif {[file exists $spef]} {
-  read_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 } else {
   error "clock_check: no parasitics at $spef"
 }

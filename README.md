@@ -37,11 +37,16 @@ in `runs/`), unless the table names another run.
 
 ### Open
 
-- Clock tree with the planned trunk from the southwest corner, routing on M1 to
-  M7, fill, GDS, and `signoff run signoff/dse.toml` on the routed block. Every
-  check that needs them stands in `signoff/pending`.
-- The project's own clock insertion and skew check at every corner, and the scan
-  shift simulation on the final netlist (it passes on the placed one, R05).
+- The back end. `flow/cts.tcl` builds the planned tree (own trunk from the
+  southwest corner to a central tap, fixed depth below it) and `flow/route.tcl`
+  routes globally with no overflow, but only a first pass on an older placement
+  has run (R06): insertion is 411 ps against 350, and setup is -200 ps at global
+  route. Detailed routing, fill, GDS and `signoff run signoff/dse.toml` on the
+  routed block have not completed. Every check that needs them stands in
+  `signoff/pending`.
+- The project's clock insertion and skew check (`scripts/clock_check.tcl`) has
+  run on the tree with placement estimates only, and the scan shift simulation
+  on the placed netlist only (R05).
 - RTL freeze, the late-kit ECO and the hand-off views (GDS, LEF, Liberty,
   netlist, SPEF, SDC).
 
@@ -74,7 +79,7 @@ in `runs/`), unless the table names another run.
 | source guard, north | 550 ps | +335.7 ps in, +182.4 ps out | R03 | met at placement only |
 | register ring, south | 2.5 ns | over +2,000 ps | R03 | met at placement only |
 | modes | `func`, and `shift` at 100 MHz | sdc, constrained and exceptions pass in both (`--early`) | R03 | constraints only |
-| clock insertion and skew | at most 350 ps and 80 ps | no tree yet | | open |
+| clock insertion and skew | at most 350 ps and 80 ps | 411.3 ps and 78.2 ps at SS, placement estimates, on the older R02 placement | R06 | insertion open |
 | lookup latency | at most 6 cycles | 6 (`FIGURE lookup_latency_cycles`) | workload run, 533af26 | met |
 | lookup throughput | at least 875 per 1,000 | 969 (`FIGURE lookup_permille`) | workload run, 533af26 | met |
 | SLVT share | at most 32% of cells | 21% at synthesis, 16% after placement | R03 | met at placement only |
@@ -95,7 +100,7 @@ in `runs/`), unless the table names another run.
 | `tests/cases/` | test inputs written for this project (replayed sequences, a bad floorplan case) |
 | `model/` | Murphi models of the binding-table protocol (`make model`) |
 | `constraints/` | the SDC, by mode (`func`, `shift`, and the flow's own reading) |
-| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to detailed placement |
+| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS (the back end is still in development) |
 | `scripts/` | the project's own checks (floorplan and scan plan, four-state reset, scan shift) and the stage keys |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | the interface specification, the plan, the review table, integration notes, the protocol model |
@@ -116,6 +121,7 @@ model` also needs Debian's `rumur`, which it installs. No other package is fetch
 | `make synth`, `make floorplan`, `make place` | the front end, each stage keyed on the content of its inputs |
 | `make model` | the protocol models (outside CI) |
 
-The back-end targets (`make cts`, `make route`, `make final`) and `make signoff`,
-which rebuilds everything from a clean checkout and runs the whole sign-off, are
-still open. `build/` is scratch; a fresh checkout starts it empty.
+The back-end targets (`make cts`, `make route`, `make final`, `make signoff-full`,
+in `flow/backend.mk`) are written but have not yet run end to end, and
+`make signoff`, which is to rebuild everything from a clean checkout and run the
+whole sign-off, is still open. `build/` is scratch; a fresh checkout starts it empty.
