@@ -9,8 +9,6 @@ set ::clock_tree_built 1
 read_sdc $::env(DSE_ROOT)/constraints/dse.sdc
 
 # GLOBAL ROUTE
-# Without -allow_congestion the router stops on any overflow left, so detailed routing never
-# starts on a congested guide set.
 # Between x = 79 and 113 um the frame store and the west table stacks leave only a 14 um gap on
 # M1 to M4, so the east-west traffic crosses the macros on M6. M6 keeps its whole capacity and
 # M4 most of it, which took the overflow from 5,617 to 51 in five rounds.
@@ -20,6 +18,9 @@ set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.25
 pin_access
+
+# Without -allow_congestion the router stops on any overflow left, so detailed routing never
+# starts on a congested guide set.
 global_route -congestion_iterations 50 \
   -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
