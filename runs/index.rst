@@ -72,12 +72,12 @@ overflow and DRC are only measured once a tree or routing exists.
 
    * - R06
      - 1c0aff2 (R02 placement)
-     - clock tree and global route
-     - -199.9
-     - -25,731
-     - -0.7
+     - detailed route (20 violations left)
+     - -199.9 at global route
+     - -25,731 at global route
+     - -0.7 at global route
      - 0
-     - not measured
+     - 20
      - not measured
      - :doc:`r06_backend_first_pass`
 

@@ -3,8 +3,8 @@ R06 First clock tree and global route
 
 The back end was first tried on a copy of the placed database of R02 (commit
 1c0aff2, ``STASH_DEPTH`` 8, placed WNS -110.8 ps), 6 threads, so its figures
-are for that older placement. Detailed routing was still running when this
-record was written, so routing, fill, GDS and the sign-off run are not in it.
+are for that older placement. Detailed routing ended its last pass with 20 violations; fill, final views,
+GDS and the sign-off run did not run.
 
 Clock tree
 ----------
@@ -87,3 +87,26 @@ With the adjustment of M6 at 0 and of M4 at 0.1 it routed with no overflow in
 Setup was not repaired at global route. The placement under it still had the
 R02 checksum paths at -110.8 ps, fixed in the RTL since (R03), so the next
 pass starts from the R03 placement.
+
+Detailed route
+--------------
+
+Detailed routing took about 55 minutes at 25 GB peak, with 762,015 um of
+wire. The violation count fell over the passes as 24,242, 3,800, 2,633, 152,
+40, 20 and 20, so 20 remain and would fail the routing check. Timing was not
+extracted.
+
+Open after this pass
+--------------------
+
+- Insertion is 61 ps over the limit, and nothing holds the trunk to M6 and M7.
+- Setup is about -200 ps with global-route parasitics, and setup was repaired
+  only in one short pass after the tree. About 9,000 hold buffers went in,
+  mostly on scan inputs and SRAM inputs.
+- Right after the tree, the worst setup endpoint was
+  ``u_ring_node/req_wdata[23]/SE``. It is reached from ``scan_en``, whose
+  delay counts from ``clk``, but the path ends in ``ring_clk`` under the
+  crossing's ``set_max_delay -ignore_clock_latency``. The constraint on that
+  path needs a second look.
+- A channel through the column at x = 100 to 110 um would relieve M6 for the
+  late-kit ECO.
