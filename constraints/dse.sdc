@@ -112,9 +112,12 @@ if {$mode eq "shift"} {
 # scan_en and test_mode change only between tester cycles, and sign-off holds them by case
 # analysis in every mode. The flow times them over four core cycles, so that their trees are
 # buffered for slew without a one-cycle race to seven thousand scan enables.
+# Their paths into ring_clk registers would otherwise fall under the one-period bound of the
+# crossings below, which is meant for the synchronizers, so they get the same four core periods.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 4 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 3 -from [get_ports {scan_en test_mode}]
+  set_max_delay 4000 -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 }
 
 # RESETS

@@ -61,7 +61,10 @@ proc centre_of {sinks} {
 
 # Below each gate or group buffer, a level of mid buffers and then a level of leaves, so that
 # every register sits at the same depth. Leaves take 24 sinks within 20 um, which holds the
-# clock-pin slew down; a mid buffer takes up to six leaves, which keeps the gate's load light.
+# clock-pin slew down. Each mid buffer drives up to eight leaves and stands halfway between the
+# centre of all the leaves, where the gate goes, and the centre of its own: the gate then sees
+# short wires and a light load, and the mids drive the rest of the way out to widely spread
+# leaves (R07). Returns the number of mids and the centre.
 proc add_leaves {net prefix} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -82,10 +85,12 @@ proc add_leaves {net prefix} {
     lappend inputs [$leaf findITerm A]
     incr count
   }
+  lassign [centre_of $inputs] centre_x centre_y
   set mids 0
-  foreach cluster [split_sinks $inputs 6] {
+  foreach cluster [split_sinks $inputs 8] {
     lassign [centre_of $cluster] x y
-    set mid [add_buffer BUFx12f_ASAP7_75t_SL ${prefix}_mid_$mids $net $x $y]
+    set mid [add_buffer BUFx16f_ASAP7_75t_SL ${prefix}_mid_$mids $net \
+      [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]]
     set output [[$mid findITerm Y] getNet]
     foreach input $cluster {
       $input disconnect
@@ -93,7 +98,7 @@ proc add_leaves {net prefix} {
     }
     incr mids
   }
-  return $mids
+  return [list $mids $centre_x $centre_y]
 }
 
 # MACRO CLOCK PINS
@@ -108,16 +113,16 @@ foreach inst [$block getInsts] {
 }
 
 # TRUNK
-# clk enters at the southwest corner. Three buffers carry it north over the west end of the frame
-# store and east through the gap under the table row, with a double-width rule on the wires. The
-# tree builder's root buffer stands at the tap.
+# clk enters at the southwest corner. Two buffers carry it north-east over the frame store to
+# the tap at the middle of the core, with a double-width rule on the wires. The tree builder's
+# root buffer stands at the tap, so a third trunk buffer there would only add a stage (R07).
 set clock_net [[$block findBTerm clk] getNet]
 set clock_loads {}
 foreach iterm [$clock_net getITerms] {
   lappend clock_loads $iterm
 }
 
-set trunk_points {{6 6} {30 44} {80 56}}
+set trunk_points {{6 6} {60 40}}
 set input $clock_net
 set trunk_nets {}
 set index 0
@@ -149,11 +154,9 @@ foreach iterm $clock_loads {
 set mids 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
-  set count [add_leaves $gated [$gate getName]]
+  lassign [add_leaves $gated [$gate getName]] count x y
   incr mids $count
-  set drive [expr {$count <= 1 ? "ICGx1" : $count <= 3 ? "ICGx2" : $count <= 5 ? "ICGx3" : "ICGx5"}]
-  set mid_pins [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  lassign [centre_of $mid_pins] x y
+  set drive [expr {$count <= 1 ? "ICGx1" : $count <= 2 ? "ICGx2" : $count <= 3 ? "ICGx3" : "ICGx5"}]
   $gate swapMaster [$db findMaster ${drive}_ASAP7_75t_SL]
   set master [$gate getMaster]
   $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -180,7 +183,10 @@ foreach group [split_sinks $free 140] {
     $sink disconnect
     $sink connect $net
   }
-  incr mids [add_leaves $net clock_group_$groups]
+  lassign [add_leaves $net clock_group_$groups] count x y
+  incr mids $count
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   incr groups
 }
 puts "cts: [llength $gates] gates, $groups free groups, $mids mid buffers under the tap"

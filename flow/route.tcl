@@ -31,8 +31,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # INCREMENTAL REPAIR
-# Slew, capacitance and hold only. Setup repair here, on a clock missed this far, can leave the
-# detailed router stopping with DRT-9419; SKIP_INCREMENTAL_REPAIR=1 leaves out the rest too.
+# Slew and capacitance, then setup and hold with the global-route parasitics. The first pass
+# (R06) left setup out, since on a clock then missed by 200 ps it could leave the detailed router
+# stopping with DRT-9419; the tree of R07 ends near zero, so setup is repaired here with a short
+# budget. SKIP_INCREMENTAL_REPAIR=1 leaves out the whole block.
 if {![info exists ::env(SKIP_INCREMENTAL_REPAIR)] || !$::env(SKIP_INCREMENTAL_REPAIR)} {
   repair_design
   global_route -start_incremental
@@ -40,6 +42,7 @@ if {![info exists ::env(SKIP_INCREMENTAL_REPAIR)] || !$::env(SKIP_INCREMENTAL_RE
   global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_design.rpt
 
   estimate_parasitics -global_routing
+  repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 6
   repair_timing -hold -hold_margin 10 -allow_setup_violations
   global_route -start_incremental
   detailed_placement
