@@ -6,7 +6,7 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SKIP_INCREMENTAL_REPAIR ?= 0
 export SKIP_INCREMENTAL_REPAIR
 
-.PHONY: cts route final signoff-full clock-check clock-check-fails
+.PHONY: cts route final signoff signoff-run clock-check clock-check-fails check-plan-final
 
 # BACK END STAGE KEYS
 # The tree stage is keyed on the placed database itself, so a new placement from any source
@@ -20,10 +20,13 @@ $(BUILD)/5_1_grt.key: $(BUILD)/4_cts.key FORCE
 $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.key FORCE
 	@$(KEY) $@ $< flow/detail_route.tcl flow/setup.tcl
 
-$(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.key FORCE
+$(BUILD)/5_3_repair.key: $(BUILD)/5_2_route.key FORCE
+	@$(KEY) $@ $< flow/repair.tcl flow/setup.tcl $(SDC)
+
+$(BUILD)/5_4_fill.key: $(BUILD)/5_3_repair.key FORCE
 	@$(KEY) $@ $< flow/fill.tcl
 
-$(BUILD)/6_final.key: $(BUILD)/5_3_fill.key FORCE
+$(BUILD)/6_final.key: $(BUILD)/5_4_fill.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
 
 $(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
@@ -40,11 +43,15 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.key | $(BUILD)/4_cts.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key | $(BUILD)/5_1_grt.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-$(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.key | $(BUILD)/5_2_route.odb
-	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_3_fill.log
+# POST-ROUTE REPAIR
+$(BUILD)/5_3_repair.odb: $(BUILD)/5_3_repair.key | $(BUILD)/5_2_route.odb
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
+
+$(BUILD)/5_4_fill.odb: $(BUILD)/5_4_fill.key | $(BUILD)/5_3_repair.odb
+	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_4_fill.log
 
 # FINAL VIEWS
-$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_3_fill.odb
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_4_fill.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
@@ -74,6 +81,24 @@ clock-check: $(BUILD)/6_final.spef
 clock-check-fails: $(BUILD)/6_final.spef
 	! CLOCK_SKEW_PS=5 $(OPENROAD) scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check_fails.log
 
-signoff-full: final
-	signoff run signoff/dse.toml
-	$(MAKE) clock-check clock-check-fails
+check-plan-final: $(BUILD)/6_final.odb
+	$(OPENROAD) -python scripts/check_plan.py $(BUILD)/6_final.odb 2>&1 | tee $(LOGS)/check_plan_final.log
+
+# SIGN-OFF
+# Every step runs even when an earlier one fails, and the count of failures decides. The first
+# whole run is made with SIGNOFF_ARGS=--record, which writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS := signoff-run clock-check clock-check-fails check-plan-final scan-shift-final \
+	scan-shift-final-fails xcheck xcheck-fails
+
+signoff: final
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: final | $(LOGS)
+	signoff run signoff/dse.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log

@@ -1,4 +1,4 @@
-.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails
+.PHONY: xcheck xcheck-fails scan-shift scan-shift-fails scan-shift-final scan-shift-final-fails
 
 # FOUR-STATE RESET CHECK
 xcheck: | $(LOGS)
@@ -11,16 +11,24 @@ xcheck-fails: | $(LOGS)
 		2>&1 | tee $(LOGS)/xcheck_fails.log
 
 # SCAN SHIFT
-# The final netlist is taken once it exists, else the placed one is written out.
-SCAN_NETLIST = $(if $(wildcard $(BUILD)/6_final.v),$(BUILD)/6_final.v,$(BUILD)/scan_shift/3_3_place.v)
-
+# CI shifts the chains of the placed netlist, written out here. The final netlist has targets of
+# its own, run by make signoff.
 scan-shift: place | $(LOGS)
 	mkdir -p $(BUILD)/scan_shift
-	test -f $(BUILD)/6_final.v || $(OPENROAD) scripts/scan_shift/write_netlist.tcl 2>&1 | tee $(LOGS)/scan_shift_netlist.log
-	python3 scripts/scan_shift/run_scan_shift.py --work $(BUILD)/scan_shift $(SCAN_NETLIST) 2>&1 | tee $(LOGS)/scan_shift.log
+	$(OPENROAD) scripts/scan_shift/write_netlist.tcl 2>&1 | tee $(LOGS)/scan_shift_netlist.log
+	python3 scripts/scan_shift/run_scan_shift.py --work $(BUILD)/scan_shift $(BUILD)/scan_shift/3_3_place.v \
+		2>&1 | tee $(LOGS)/scan_shift.log
 
 # Two flops of chain 0 get each other's scan input in a copy of the netlist, and the chain
 # table stays that of the real one, so the shift must break.
 scan-shift-fails: scan-shift
-	! python3 scripts/scan_shift/run_scan_shift.py --swap --work $(BUILD)/scan_shift_fails $(SCAN_NETLIST) \
-		2>&1 | tee $(LOGS)/scan_shift_fails.log
+	! python3 scripts/scan_shift/run_scan_shift.py --swap --work $(BUILD)/scan_shift_fails \
+		$(BUILD)/scan_shift/3_3_place.v 2>&1 | tee $(LOGS)/scan_shift_fails.log
+
+scan-shift-final: $(BUILD)/6_final.v | $(LOGS)
+	python3 scripts/scan_shift/run_scan_shift.py --work $(BUILD)/scan_shift_final $(BUILD)/6_final.v \
+		2>&1 | tee $(LOGS)/scan_shift_final.log
+
+scan-shift-final-fails: $(BUILD)/6_final.v | $(LOGS)
+	! python3 scripts/scan_shift/run_scan_shift.py --swap --work $(BUILD)/scan_shift_final_fails \
+		$(BUILD)/6_final.v 2>&1 | tee $(LOGS)/scan_shift_final_fails.log

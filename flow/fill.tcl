@@ -1,9 +1,14 @@
-read_db $::env(BUILD_DIR)/5_2_route.odb
+read_db $::env(BUILD_DIR)/5_3_repair.odb
 
 # FILLERS
-# Plain fillers only: decap cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows hold cells of three threshold implants, and each gap takes a filler of its neighbours'
+# implant. Plain fillers only: decap cells added after routing can break spacing to the wires.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
-write_db $::env(BUILD_DIR)/5_3_fill.odb
+write_db $::env(BUILD_DIR)/5_4_fill.odb

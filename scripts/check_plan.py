@@ -14,6 +14,8 @@ HALO_UM = 2.0
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYER = "M9"
 CHAINS = {"clk": 8, "ring_clk": 1}
+SLVT_SHARE = 0.32
+PHYSICAL = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
 # Sorted by name, the macros of each kind take these places and orientations.
 ORIENTATIONS = {
@@ -78,7 +80,7 @@ def first_of(block, master):
     return min((inst for inst in block.getInsts() if inst.getMaster().getName() == master), key=lambda inst: inst.getName())
 
 
-def apply_faults(block, faults):
+def apply_faults(db, block, faults):
     """Spoils the loaded database as a bad case says, so that each check is seen to fail."""
     dbu = block.getDbUnitsPerMicron()
     for master, orientation in faults.get("orient", {}).items():
@@ -99,6 +101,13 @@ def apply_faults(block, faults):
                 odb.dbBox_destroy(box)
     for index in faults.get("cut_chains", []):
         block.findBTerm(f"scan_out[{index}]").disconnect()
+    if "slvt_cells" in faults:
+        count = faults["slvt_cells"]
+        print(f"plan: bad case swaps {count} cells to SLVT")
+        for inst in [inst for inst in block.getInsts() if inst.getMaster().getName().endswith("_ASAP7_75t_R")][:count]:
+            twin = db.findMaster(inst.getMaster().getName()[:-1] + "SL")
+            if twin is not None:
+                inst.swapMaster(twin)
     if "utilization" in faults:
         print(f"plan: bad case asks for {faults['utilization']} utilization")
         global UTILIZATION
@@ -115,10 +124,10 @@ def main():
 
     placed = Path(args.placed)
     synth = Path(args.synth) if args.synth else placed.parent / "1_synth.odb"
-    _, block = load(placed)
+    db, block = load(placed)
     _, synthesized = load(synth)
     if args.case:
-        apply_faults(block, json.loads(Path(args.case).read_text()))
+        apply_faults(db, block, json.loads(Path(args.case).read_text()))
     dbu = block.getDbUnitsPerMicron()
     failures = []
 
@@ -160,6 +169,14 @@ def main():
                 break
     for macro, names in intruders.items():
         failures.append(f"{len(names)} cells lie in the keep-out of {macro}, such as {names[0]}")
+
+    # THRESHOLD MIX
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not PHYSICAL.match(inst.getMaster().getName())]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    share = slvt / len(cells)
+    if share > SLVT_SHARE:
+        failures.append(f"{100 * share:.1f}% of {len(cells)} cells are SLVT, over {100 * SLVT_SHARE:.0f}%")
 
     # PINS BY INTERFACE
     for bterm in block.getBTerms():
@@ -210,6 +227,8 @@ def main():
         nets = [block.findBTerm(clock).getNet()]
         while nets:
             net = nets.pop()
+            if net is None:
+                continue
             for iterm in net.getITerms():
                 inst, pin = iterm.getInst(), iterm.getMTerm().getName()
                 master = inst.getMaster().getName()
@@ -254,7 +273,8 @@ def main():
     for failure in failures:
         print(f"PLAN FAIL {failure}")
     print(f"plan: core {width:.2f} x {height:.2f} um, start utilization {100 * utilization:.1f}%, "
-          f"{len(macros)} macros, {len(flops)} scan flops, {len(failures)} failures")
+          f"{len(cells)} cells with {100 * share:.1f}% SLVT, {len(macros)} macros, {len(flops)} scan flops, "
+          f"{len(failures)} failures")
     if failures:
         sys.exit(1)
     print("PLAN PASS")
