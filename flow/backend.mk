@@ -74,12 +74,13 @@ route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 
 # CHECKS
+# The check runs at TT as well as the flow's SS and FF.
 clock-check: $(BUILD)/6_final.spef
-	$(OPENROAD) scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check.log
+	DSE_CORNERS="slow SS typical TT fast FF" $(OPENROAD) scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check.log
 
 # A skew limit of 5 ps is below anything the tree gives, so the check must fail on it.
 clock-check-fails: $(BUILD)/6_final.spef
-	! CLOCK_SKEW_PS=5 $(OPENROAD) scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check_fails.log
+	! CLOCK_SKEW_PS=5 DSE_CORNERS="slow SS typical TT fast FF" $(OPENROAD) scripts/clock_check.tcl 2>&1 | tee $(LOGS)/clock_check_fails.log
 
 check-plan-final: $(BUILD)/6_final.odb
 	$(OPENROAD) -python scripts/check_plan.py $(BUILD)/6_final.odb 2>&1 | tee $(LOGS)/check_plan_final.log

@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
 
 # TRUNK
 # clk enters at the southwest corner. Two buffers carry it north-east over the frame store to
-# the tap at the middle of the core, with a double-width rule on the wires. The tree builder's
+# the tap at the middle of the core, with a double-spacing rule on the wires. The tree builder's
 # root buffer stands at the tap, so a third trunk buffer there would only add a stage (R07).
 set clock_net [[$block findBTerm clk] getNet]
 set clock_loads {}
@@ -135,7 +135,9 @@ foreach point $trunk_points {
 }
 set tap_net $input
 
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Double spacing only: double-width wires left non-rectangular joins on M5 and M7 that the
+# router could not mend (18 Rect Only markers on the trunk nets, R08).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 assign_ndr -ndr clock_trunk -net [$clock_net getName]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -151,6 +153,42 @@ foreach iterm $clock_loads {
     lappend gates $inst
   }
 }
+# Registers of one gate can spread across the die (the learner's entries reach from x = 3 to
+# 211 um), and one gate in their middle would redo the tree's distances below it. Such a gate is
+# copied once for each region of at most 110 um, and every copy shares the enable and the test
+# input, so the tree builder brings the clock to each region.
+proc split_gate {gate span} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set copies [list $gate]
+  set index 1
+  foreach region [lrange [split_sinks $sinks [llength $sinks] $span] 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gate getName]_${index}_clk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $region {
+      $sink disconnect
+      $sink connect $net
+    }
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+    incr index
+  }
+  return $copies
+}
+
+set copies {}
+foreach gate $gates {
+  lappend copies {*}[split_gate $gate [microns 110]]
+}
+puts "cts: [llength $gates] gates become [llength $copies] after splitting the widest"
+set gates $copies
+
 set mids 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]

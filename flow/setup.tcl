@@ -1,8 +1,10 @@
 # LIBRARIES
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
-define_corners slow fast
-foreach {corner speed} {slow SS fast FF} {
+# The flow works at SS and FF. The clock check adds TT by DSE_CORNERS.
+set corners [expr {[info exists ::env(DSE_CORNERS)] ? $::env(DSE_CORNERS) : {slow SS fast FF}}]
+define_corners {*}[dict keys $corners]
+foreach {corner speed} $corners {
   foreach flavour {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {

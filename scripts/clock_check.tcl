@@ -16,8 +16,9 @@ set_propagated_clock [all_clocks]
 if {$spef eq "placement"} {
   estimate_parasitics -placement
 } elseif {[file exists $spef]} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $spef
+  }
 } else {
   error "clock_check: no parasitics at $spef"
 }
@@ -59,7 +60,7 @@ if {[llength $sinks] < 1000} {
 }
 
 # LATENCY, SKEW AND SLEW AT EACH CORNER
-foreach corner {slow fast} {
+foreach corner [dict keys $corners] {
   set late {}
   set early {}
   foreach pin $sinks {
