@@ -25,9 +25,9 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $reports/5_3_repair_setup_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $reports/5_3_repair_hold_before.txt
 
-# TIMING REPAIR
-# Pin swaps are left out, since they change a net's pins without moving or changing a cell, and
-# the rerouting below finds its nets by the cells that changed.
+# CHANGE TRACKING
+# Pin swaps are left out of the repair, since they change a net's pins without moving or changing
+# a cell, and the rerouting below finds its nets by the cells that changed.
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -38,6 +38,56 @@ proc cell_states {} {
 set before [cell_states]
 
 global_route -start_incremental
+
+# SKEW TRIM
+# The extracted tree is about 27 ps more skewed than its placement estimate (R08), so groups
+# whose earliest register arrives at SS more than 70 ps before the latest register get delay
+# buffers at their gate or group buffer, about 20 ps each and at most three. The pads sit at the
+# clock pin, so their own wires are short, and they go in once, from one extraction.
+proc group_of {pin} {
+  set net [$pin net]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver instance]
+    set name [[sta::sta_to_db_inst $inst] getName]
+    if {[string match ICG* [[$inst cell] name]] || [regexp {^clock_group_[0-9]+$} $name]} {
+      return $name
+    }
+    set net [[lindex [get_pins -of_objects $inst -filter "direction==input"] 0] net]
+  }
+  return ""
+}
+
+set earliest {}
+set latest 0.0
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set arrival [expr {[dict get $corners slow] * 1e12}]
+  set latest [expr {max($latest, $arrival)}]
+  set group [group_of $pin]
+  if {$group ne "" && (![dict exists $earliest $group] || $arrival < [dict get $earliest $group])} {
+    dict set earliest $group $arrival
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set trims 0
+dict for {group arrival} $earliest {
+  set count [expr {min(3, int(ceil(($latest - 70.0 - $arrival) / 20.0)))}]
+  set inst [$block findInst $group]
+  set pin_name [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins "$group/$pin_name"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_trim_$trims -net_name clock_trim_$trims
+    incr trims
+  }
+}
+puts [format "repair: latest register at %.1f ps, %d trim buffers" $latest $trims]
+
+# TIMING REPAIR
 repair_design
 repair_timing -setup -skip_last_gasp -skip_pin_swap -repair_tns 100 -max_passes 6
 repair_timing -hold -hold_margin 5 -allow_setup_violations -skip_pin_swap
