@@ -26,8 +26,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $r
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $reports/5_3_repair_hold_before.txt
 
 # CHANGE TRACKING
-# Pin swaps are left out of the repair, since they change a net's pins without moving or changing
-# a cell, and the rerouting below finds its nets by the cells that changed.
+# The global route is renewed for the nets of added, resized or moved cells. Pin swaps are left
+# out of the repair, since they change a net's pins without changing a cell.
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -95,34 +95,33 @@ detailed_placement
 check_placement -verbose
 
 # REROUTING
-# Every net of an added, resized or moved cell loses its wires, so that the router lays them again.
-set touched {}
+# The detailed router lays every net again from its guides, and on a routed database it kept the
+# old wires as well (2.4 million markers in the first round of R09). So every signal wire is
+# destroyed, and the global route is renewed only for the nets of changed cells.
+set changed 0
 dict for {name state} [cell_states] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    incr changed
   }
 }
-set rerouted 0
-dict for {name net} $touched {
+set unrouted 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     odb::dbWire_destroy $wire
-    incr rerouted
+    incr unrouted
   }
 }
-puts "repair: [dict size $touched] nets on changed cells, $rerouted unrouted for the router"
+puts "repair: $changed cells added or changed, $unrouted nets unrouted for the router"
 global_route -end_incremental -congestion_report_file $reports/5_3_repair_congestion.rpt
 global_connect
 
+# The two markers at the joins of the stacked narrow SRAMs survive every round (R08), so the
+# router stops after twelve rounds rather than the default 64.
 detailed_route \
   -output_drc $reports/5_3_repair_drc.rpt \
   -drc_report_iter_step 10 \
+  -droute_end_iter 12 \
   -verbose 1
 
 write_db $::env(BUILD_DIR)/5_3_repair.odb
