@@ -20,13 +20,10 @@ $(BUILD)/5_1_grt.key: $(BUILD)/4_cts.key FORCE
 $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.key FORCE
 	@$(KEY) $@ $< flow/detail_route.tcl flow/setup.tcl
 
-$(BUILD)/5_3_repair.key: $(BUILD)/5_2_route.key FORCE
-	@$(KEY) $@ $< flow/repair.tcl flow/setup.tcl $(SDC)
-
-$(BUILD)/5_4_fill.key: $(BUILD)/5_3_repair.key FORCE
+$(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.key FORCE
 	@$(KEY) $@ $< flow/fill.tcl
 
-$(BUILD)/6_final.key: $(BUILD)/5_4_fill.key FORCE
+$(BUILD)/6_final.key: $(BUILD)/5_3_fill.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
 
 $(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
@@ -43,15 +40,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.key | $(BUILD)/4_cts.odb
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key | $(BUILD)/5_1_grt.odb
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# POST-ROUTE REPAIR
-$(BUILD)/5_3_repair.odb: $(BUILD)/5_3_repair.key | $(BUILD)/5_2_route.odb
-	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
-
-$(BUILD)/5_4_fill.odb: $(BUILD)/5_4_fill.key | $(BUILD)/5_3_repair.odb
-	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_4_fill.log
+$(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.key | $(BUILD)/5_2_route.odb
+	$(OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_3_fill.log
 
 # FINAL VIEWS
-$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_4_fill.odb
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_3_fill.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb

@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/5_3_repair.odb
+read_db $::env(BUILD_DIR)/5_2_route.odb
 
 # FILLERS
 # Rows hold cells of three threshold implants, and each gap takes a filler of its neighbours'
@@ -11,4 +11,4 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-write_db $::env(BUILD_DIR)/5_4_fill.odb
+write_db $::env(BUILD_DIR)/5_3_fill.odb

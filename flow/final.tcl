@@ -1,4 +1,4 @@
-set stage_input 5_4_fill.odb
+set stage_input 5_3_fill.odb
 source $::env(DSE_ROOT)/flow/setup.tcl
 set block [ord::get_db_block]
 file mkdir $::env(BUILD_DIR)/reports
