@@ -81,4 +81,40 @@ overflow and DRC are only measured once a tree or routing exists.
      - not measured
      - :doc:`r06_backend_first_pass`
 
-Files: ``placed.png`` is the placed layout of R03.
+   * - R07
+     - 836071c
+     - clock tree (placement estimates)
+     - -16.5 after the tree
+     - -71.5 after the tree
+     - +11.1 after the tree
+     - not measured
+     - not measured
+     - not measured
+     - :doc:`r07_clock_tree`
+
+   * - R08
+     - 836071c, fbc533e
+     - GDS and a whole sign-off run, no post-route repair
+     - -91.4
+     - -3,367
+     - -5.1
+     - 0
+     - 17
+     - 19,135 with macros (59%)
+     - :doc:`r08_first_gds`
+
+   * - R09
+     - a1d38ea to ab5d199
+     - GDS and a whole sign-off run (the repaired variant, a6e716e, in the record)
+     - -58.8
+     - -2,421
+     - +4.1
+     - 0
+     - 2
+     - 19,194 with macros (59%)
+     - :doc:`r09_repair`
+
+Files: ``placed.png`` is the placed layout of R03, ``final.png`` the routed
+layout of R09 (power nets hidden), ``r09_worst_paths.txt`` the worst setup and
+hold paths of the R09 sign-off run, and ``signoff.csv`` the figures that
+``signoff run --record`` wrote in that run.
