@@ -105,3 +105,18 @@ grid, power (93.7 mW), ir, drc, lvs, corners, parasitics, sdc, constrained and
 exceptions. Electrical and clocks were judged before their rows were added to
 ``signoff/pending``; ``--only electrical,clocks,slack,routing`` with the rows
 in place reports them open. The worst paths are in ``r09_worst_paths.txt``.
+
+The project's own steps of ``make signoff`` then gave:
+
+::
+
+  clock_check: clk slow, 9565 sinks, insertion 381.0 ps at u_parser/w1[5]$_DFF_P_/CLK, skew 104.1 ps to u_regs/g_remote_shadow[0].word[0]$_DFF_P_/CLK
+  clock_check: clk typical, 9565 sinks, insertion 318.1 ps at u_parser/w1[5]$_DFF_P_/CLK, skew 98.9 ps to u_regs/g_remote_shadow[0].word[0]$_DFF_P_/CLK
+  clock_check: clk fast, 9565 sinks, insertion 287.5 ps at u_parser/w1[5]$_DFF_P_/CLK, skew 98.7 ps to u_regs/g_counter[6].count[23]$_SDFF_PP0_/CLK
+  plan: core 228.10 x 142.56 um, start utilization 52.6%, 64520 cells with 16.9% SLVT, 10 macros, 9686 scan flops, 0 failures
+  scan_shift: PASS, 9 chains shift their pattern through
+  signoff: 6 passed, 2 failed
+
+The clock check's bad case (a 5 ps skew limit), the scan shift's bad case on
+the final netlist and the four-state check's bad case failed as they must. The
+clock check fails on insertion at SS and on skew at every corner.

@@ -104,9 +104,9 @@ Figures come from run R09 (`make final` and `make signoff` at commit ab5d199,
 | LVS, equivalence, RTL match | pass | pass (SRAMs as black boxes, no device extraction on ASAP7) | R09 | met |
 | lookup latency | at most 6 cycles | 6 (`FIGURE lookup_latency_cycles`) | R09 | met |
 | lookup throughput | at least 875 per 1,000 | 969 (`FIGURE lookup_permille`) | R09 | met |
-| SLVT share | at most 32% of cells | 16.6% of standard cells after placement; final figure in R09 | R09 | met |
+| SLVT share | at most 32% of cells | 16.9% of the 64,520 standard cells of the final database | R09 | met |
 | outline | 1.6:1, 52% at the start | 228.096 x 142.56 um core (1.600:1), 52.6% at the start, 59% final | R09 | met |
-| cells | about 50,000 | 53,225 at synthesis | R09 | |
+| cells | about 50,000 | 53,225 at synthesis, 64,520 standard cells in the final database without fillers | R09 | |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, grid to M9 with supply pins on M9 | R09 | met |
 | power | (figure only) | 93.7 mW on the workload run, SRAMs as their Liberty states | R09 | |
 | static IR drop | at most 2% per rail | passes sign-off's ir check | R09 | met |
@@ -151,6 +151,7 @@ half on 8 threads, of which detailed routing takes about an hour) and then runs
 `signoff run signoff/dse.toml`, the clock insertion and skew check at SS, TT and
 FF and its bad case, the plan check on the final database, the scan shift on the
 final netlist and its bad case, and the four-state reset check with its bad case.
-It prints a count of passed and failed steps. The back-end stages are `make cts`,
+It prints a count of passed and failed steps; at R09 it gave "signoff: 6
+passed, 2 failed", the failures being the sign-off run and the clock check. The back-end stages are `make cts`,
 `make route` and `make final`, in `flow/backend.mk`. `build/` is scratch; a fresh
 checkout starts it empty.
