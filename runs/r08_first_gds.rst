@@ -60,8 +60,8 @@ The parser's window registers spread from x = 3 to 133 um, and the routed
 wires of these nets came out much longer than the estimates. The capture
 clock is also 47 ps earlier than the launch clock. ``signoff`` found 233 pins
 over the 320 ps slew limit at SS, all in ``u_parser``, and one over its
-capacitance limit. Slew, capacitance and setup are what the post-route repair
-stage (``flow/repair.tcl``) is for.
+capacitance limit. Slew, capacitance and setup were then given to a post-route
+repair stage, which R09 tried and took out again.
 
 ``scripts/clock_check.tcl`` on the extracted wires:
 

@@ -142,7 +142,7 @@ model` also needs Debian's `rumur`, which it installs. No other package is fetch
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the floorplan and scan plan check, the four-state reset check and the scan shift simulation |
 | `make synth`, `make floorplan`, `make place` | the front end, each stage keyed on the content of its inputs |
-| `make cts`, `make route`, `make final` | the back end: clock tree, global and detailed routing, post-route repair, fill, final views and GDS |
+| `make cts`, `make route`, `make final` | the back end: clock tree, global and detailed routing, fill, final views and GDS |
 | `make signoff` | the whole flow to GDS, then the sign-off run and the project's own checks on the final block (outside CI) |
 | `make model` | the protocol models (outside CI) |
 
