@@ -121,7 +121,7 @@ floorplan: $(BUILD)/2_6_scan.odb
 place: $(BUILD)/3_4_report.done
 
 # CHECKS
-CI_STEPS := function ci-flow early check-plan check-plan-fails check-plan-outline-fails xcheck xcheck-fails scan-shift
+CI_STEPS := function ci-flow early check-plan check-plan-fails check-plan-outline-fails check-straps-fails xcheck xcheck-fails scan-shift
 
 ci:
 	@passed=0; failed=0; \

@@ -90,14 +90,21 @@ check-plan-final: $(BUILD)/6_final.odb
 # Every step runs even when an earlier one fails, and the count of failures decides. The first
 # whole run is made with SIGNOFF_ARGS=--record, which writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff-run clock-check clock-check-fails check-plan-final scan-shift-final \
+SIGNOFF_JOBS ?= 6
+SIGNOFF_STEPS := clock-check clock-check-fails check-plan-final scan-shift-final \
 	scan-shift-final-fails xcheck xcheck-fails \
 	eco-signoff-run eco-clock-check eco-check-plan eco-scan-shift eco-scan-shift-fails eco-banned \
 	eco-banned-fails eco-report
 
 # The four-state reset check runs on the RTL, which the ECO does not change, so it serves both.
+# The frozen build's sign-off runs while the late-kit ECO builds on the same frozen database,
+# which saves the ECO's hour of routing on the critical path; the other steps follow in turn.
 signoff: final
 	@passed=0; failed=0; \
+	$(MAKE) --no-print-directory signoff-run & frozen=$$!; \
+	if $(MAKE) --no-print-directory eco-kit; then :; else echo "signoff: eco-kit failed"; fi; \
+	if wait $$frozen; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: signoff-run failed"; fi; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
@@ -106,4 +113,4 @@ signoff: final
 	test $$failed -eq 0
 
 signoff-run: final | $(LOGS)
-	signoff run signoff/dse.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log
+	signoff run signoff/dse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log

@@ -32,3 +32,10 @@ scan-shift-final: $(BUILD)/6_final.v | $(LOGS)
 scan-shift-final-fails: $(BUILD)/6_final.v | $(LOGS)
 	! python3 scripts/scan_shift/run_scan_shift.py --swap --work $(BUILD)/scan_shift_final_fails \
 		$(BUILD)/6_final.v 2>&1 | tee $(LOGS)/scan_shift_final_fails.log
+
+# SUPPLY STRAPS OVER THE SRAMS
+# The pdn stage runs flow/strap_check.tcl itself. The bad case moves one narrow SRAM under a
+# single pair of M5 straps, and the check must fail on it.
+.PHONY: check-straps-fails
+check-straps-fails: floorplan | $(LOGS)
+	! $(OPENROAD) tests/cases/straps_bad_move.tcl 2>&1 | tee $(LOGS)/check_straps_fails.log

@@ -4,6 +4,13 @@ source $::env(DSE_ROOT)/flow/sinks.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# TIE CELLS
+# Synthesis leaves one tie cell for up to 90 pins across 76 um, and no repair buffers a constant:
+# all 152 slew misses of R11's first pass hung on seven of them. Each load gets a tie cell of its
+# own beside it while the placement is still open.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 

@@ -56,7 +56,7 @@ eco-kit: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v
 
 # CHECKS ON THE ECO BUILD
 eco-signoff-run: eco-kit | $(ECO_LOGS)
-	signoff run signoff/dse_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_LOGS)/signoff.log
+	signoff run signoff/dse_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_LOGS)/signoff.log
 
 eco-clock-check: eco-kit | $(ECO_LOGS)
 	$(ECO_KIT_RUN) DSE_CORNERS="slow SS typical TT fast FF" $(OPENROAD) scripts/clock_check.tcl \

@@ -51,6 +51,45 @@ set back [expr {2 * $halo}]
 # W0S0 MY | ch0 | W0S1 R0, then the 256x32 stacks around chC, then W1S0 MY | ch1 | W1S1 R0.
 set row_width [expr {4 * $wide_width + 2 * $narrow_width + 3 * $channel + 2 * $back}]
 set x [expr {($core_left + $core_right - $row_width) / 2}]
+
+# The narrow SRAMs take their supply from the M5 straps that cross their M4 pins. A pair of
+# straps (VSS then VDD, 0.312 um together) repeats every 5.4 um from 0.24 um inside the core's
+# west edge, as pdngen lays it (flow/pdn.tcl), so an 8.36 um macro is crossed by one pair or two.
+# With one, the upper narrow SRAM of way 1 read 2.05% of static drop against 2% (run R11). The
+# row moves west by the whole sites that leave the most room around two pairs on both stacks.
+# flow/pdn.tcl counts the straps that were laid and stops if any SRAM has fewer.
+set strap_pitch 5.4
+set strap_first [expr {$core_left + 0.24}]
+set strap_pair 0.312
+set site 0.054
+# Room left between a macro's edges and the outermost of the strap pairs that cross it, or a
+# negative figure when fewer than two pairs cross it.
+proc strap_room {left width first pitch pair} {
+  set k [expr {int(ceil(($left - $first) / $pitch - 1e-9))}]
+  set west [expr {$first + $k * $pitch - $left}]
+  set east [expr {$left + $width - ($first + ($k + 1) * $pitch + $pair)}]
+  return [expr {min($west, $east)}]
+}
+set n0_offset [expr {2 * $wide_width + $channel + $back}]
+set n1_offset [expr {$n0_offset + $narrow_width + $channel}]
+set best_shift -1
+set best_room -1.0
+for {set shift 0} {$shift * $site <= $strap_pitch} {incr shift} {
+  set room [expr {min([strap_room [expr {$x + $n0_offset - $shift * $site}] $narrow_width \
+    $strap_first $strap_pitch $strap_pair], [strap_room [expr {$x + $n1_offset - $shift * $site}] \
+    $narrow_width $strap_first $strap_pitch $strap_pair])}]
+  if {$room > $best_room + 1e-9} {
+    set best_room $room
+    set best_shift $shift
+  }
+}
+if {$best_room < 0} {
+  error "macros: no row position gives both narrow stacks two M5 strap pairs"
+}
+set shift $best_shift
+set x [expr {$x - $shift * $site}]
+puts "macros: table row moved [format %.3f [expr {$shift * $site}]] um west, [format %.3f $best_room] um\
+  between each narrow SRAM's edges and its outer M5 strap pairs"
 set wide_y [expr {$core_top - $wide_height}]
 
 place $w0s0 $x $wide_y MY

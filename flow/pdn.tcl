@@ -37,4 +37,8 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
+# STRAPS OVER THE SRAMS
+# Every SRAM must be crossed by two M5 straps of each supply net (flow/strap_check.tcl).
+source $::env(DSE_ROOT)/flow/strap_check.tcl
+
 write_db $::env(BUILD_DIR)/2_5_pdn.odb

@@ -614,9 +614,12 @@ module dse_parser
   end
 
   // SUMS
-  // One summer takes the option 82 block in the first walk cycle, then the IP header words, then
-  // the tail from the insertion point to the end of the datagram. The DHCPv6 tail starts at byte
-  // 62, and bytes 62 and 63 come from the header capture, so that tail starts on a word.
+  // One summer takes the IP header words, then the tail from the insertion point to the end of the
+  // datagram. The DHCPv6 tail starts at byte 62, and bytes 62 and 63 come from the header capture,
+  // so that tail starts on a word. A second summer takes the option 82 block, whose bytes come from
+  // registers that hold still during the walk, and the choice between the two is made after both
+  // sums. Choosing at the summer's input put the block select, a fanout of 288 mux selects, in
+  // front of the whole tree, and that was the worst setup path of the routed block (run R11).
   localparam logic [1:0] SUM_NONE = 2'd0;
   localparam logic [1:0] SUM_TAIL = 2'd1;
   localparam logic [1:0] SUM_HEADER = 2'd2;
@@ -627,9 +630,9 @@ module dse_parser
   logic         word_0;
   logic         word_1;
   logic [31:0]  header_extra;
-  logic [255:0] sum_data;
   logic [31:0]  sum_keep;
   logic [19:0]  sum_beat;
+  logic [19:0]  block_beat;
   logic [19:0]  sum_hold;
   logic [1:0]   hold_kind;
   logic         header_select;
@@ -681,13 +684,7 @@ module dse_parser
         header_extra[b] = (word_0 & ((b == 24) || (b == 25))) | (word_1 & (b >= 2) & (b <= 5));
       end
     end
-    if (summing_block) begin
-      sum_data = emit_block;
-      sum_keep = block_keep;
-    end else begin
-      sum_data = w0;
-      sum_keep = word_keep | header_extra;
-    end
+    sum_keep = word_keep | header_extra;
   end
 
   always_ff @(posedge clk) begin
@@ -697,9 +694,15 @@ module dse_parser
   end
 
   dse_byte_sum u_sum (
-    .data (sum_data),
+    .data (w0),
     .keep (sum_keep),
     .sum  (sum_beat)
+  );
+
+  dse_byte_sum u_block_sum (
+    .data (emit_block),
+    .keep (block_keep),
+    .sum  (block_beat)
   );
 
   always_ff @(posedge clk) begin
@@ -731,7 +734,7 @@ module dse_parser
   end
 
   always_ff @(posedge clk) begin
-    sum_hold <= sum_beat;
+    sum_hold <= summing_block ? block_beat : sum_beat;
   end
 
   dse_clock_gate u_block_gate (
