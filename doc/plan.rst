@@ -441,6 +441,16 @@ slack, from ``u_parser/state`` into the parser's byte sum. The clock tree and
 the routed wires are expected to take it below zero, so repair after the clock
 tree must recover it.
 
+Routed, that path was the block's worst: -119.6 ps at SS in R11, on 14
+endpoints of ``sum_hold``. It started at the parser's ``etype_seen``, whose
+block select chose between the option 82 block and the frame word at the
+input of the summer: 288 mux selects, spread over the summer's inputs, put
+0.37 ns of select and wire in front of the 0.59 ns tree. The option 82 block
+now has a summer of its own (``u_parser/u_block_sum``), fed from registers
+that hold still during the walk, and the choice between the two sums is a
+20-bit select in front of ``sum_hold``. The registers and the latency are the
+same as before.
+
 Every port is driven from or captured in a flop placed at its edge. Port
 delays count from the mean clock arrival at the registers, and registers on
 port paths must sit within 30 ps of that mean. That leaves the following
@@ -819,35 +829,35 @@ Macro placement
      - Orientation
    * - ``u_table/u_way0/g_slot[0].u_wide`` (W0S0)
      - ``fakeram_256x128``
-     - 41.704, 60.720
+     - 40.138, 60.720
      - MY
    * - ``u_table/u_way0/g_slot[1].u_wide`` (W0S1)
      - ``fakeram_256x128``
-     - 78.424, 60.720
+     - 76.858, 60.720
      - R0
    * - ``u_table/u_way0/g_slot[0].u_narrow``
      - ``fakeram7_256x32``
-     - 99.144, 102.720
+     - 97.578, 102.720
      - MY
    * - ``u_table/u_way0/g_slot[1].u_narrow``
      - ``fakeram7_256x32``
-     - 99.144, 58.560
+     - 97.578, 58.560
      - MY
    * - ``u_table/u_way1/g_slot[0].u_narrow``
      - ``fakeram7_256x32``
-     - 127.504, 102.720
+     - 125.938, 102.720
      - R0
    * - ``u_table/u_way1/g_slot[1].u_narrow``
      - ``fakeram7_256x32``
-     - 127.504, 58.560
+     - 125.938, 58.560
      - R0
    * - ``u_table/u_way1/g_slot[0].u_wide`` (W1S0)
      - ``fakeram_256x128``
-     - 139.864, 60.720
+     - 138.298, 60.720
      - MY
    * - ``u_table/u_way1/g_slot[1].u_wide`` (W1S1)
      - ``fakeram_256x128``
-     - 176.584, 60.720
+     - 175.018, 60.720
      - R0
    * - ``u_frame_store/g_buffer[0].u_sram`` (F0)
      - ``fakeram7_64x256``
@@ -874,7 +884,17 @@ Macro placement
   response flops under their pins.
 - The backs of neighbouring pairs stand two 2 um halos apart (4 um), so no row
   is left between them. The row is 4 x 16.72 + 2 x 8.36 + 3 x 20 + 2 x 4 =
-  151.6 um wide, which leaves 39.54 um of core on each side.
+  151.6 um wide. Centred, it would leave 39.54 um of core on each side; it
+  stands 1.566 um (29 sites) west of centre, so 37.974 um remain on the west
+  and 41.106 um on the east.
+- The narrow macros take their supply through the M5 straps that cross their
+  M4 pins. A strap pair (VSS, then VDD, 0.312 um together) repeats every
+  5.4 um, so an 8.36 um macro is crossed by one pair or by two. Centred, the
+  way 1 stack had one pair and read 2.05% of static drop against 2% (R11).
+  ``flow/macros.tcl`` moves the row west by the whole number of sites that
+  leaves the most room (0.626 um) between each narrow macro's edges and its
+  two outer pairs, and the pdn stage (``flow/strap_check.tcl``) stops if any
+  SRAM is crossed by fewer than two straps of either net.
 - The frame store is flush with the south edge, 24 um in from the west edge of
   the core to leave room for ``dse_rx`` beside the ``s_axis`` pins. F0 and F1
   face the channel chF and span 86.5 um, under way 0's banks.

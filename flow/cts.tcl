@@ -294,10 +294,11 @@ report_worst_slack -min -digits 1
 write_db $::env(BUILD_DIR)/4_1_tree.odb
 
 # TIMING REPAIR
-# The setup misses left at placement are in the logic, so setup repair gets a short budget.
-# Hold is repaired at both corners with a margin for the extracted layout.
+# The setup misses left at placement are in the logic, so setup repair gets a short budget, with
+# the margin that global route uses for the extracted layout. Hold is repaired at both corners
+# with a margin for the extracted layout.
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 20 -max_passes 4
+repair_timing -setup -skip_last_gasp -setup_margin 20 -repair_tns 20 -max_passes 4
 repair_timing -hold -hold_margin 15 -allow_setup_violations
 detailed_placement
 optimize_mirroring

@@ -2,7 +2,6 @@ set stage_input 3_2_stitch.odb
 source $::env(DSE_ROOT)/flow/setup.tcl
 source $::env(DSE_ROOT)/flow/sinks.tcl
 set block [ord::get_db_block]
-estimate_parasitics -placement
 
 # TIE CELLS
 # Synthesis leaves one tie cell for up to 90 pins across 76 um, and no repair buffers a constant:
@@ -10,6 +9,7 @@ estimate_parasitics -placement
 # own beside it while the placement is still open.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
@@ -20,8 +20,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
-# Clocks are ideal until the tree is built, so only setup is repaired here.
-repair_timing -setup -skip_last_gasp
+# Clocks are ideal until the tree is built, so only setup is repaired here. Repaired to zero,
+# R11's worst path lost 95 ps between placement and extraction: about 68 ps of skew between the
+# launch and capture groups, the rest in routed wires. The margin keeps most of that in hand.
+repair_timing -setup -skip_last_gasp -setup_margin 50
 detailed_placement
 
 # CLOCK GATE COPIES

@@ -22,7 +22,7 @@ VIEWS_RUN = VIEWS_BUILD=$(VIEWS_SOURCE) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
 VIEWS_CHECK = $(OPENROAD) -python flow/views_check.py --views $(VIEWS_OUT) --build $(VIEWS_SOURCE) \
 	--platform $(abspath $(VIEWS_PLATFORM))
 
-.PHONY: views views-fails
+.PHONY: views views-one views-fails
 
 $(VIEWS_LOGS):
 	mkdir -p $@
@@ -53,8 +53,16 @@ $(VIEWS_OUT)/dse_%.lib: $(VIEWS_OUT)/dse_%.spef $(VIEWS_OUT)/dse_model.sdc flow/
 	VIEWS_STEP=liberty VIEWS_CORNER=$* $(VIEWS_RUN) 2>&1 | tee $(VIEWS_LOGS)/liberty_$*.log
 
 # CHECKS
-views: $(VIEWS_FILES)
+views-one: $(VIEWS_FILES)
 	$(VIEWS_CHECK) 2>&1 | tee $(VIEWS_LOGS)/check.log
+
+# BOTH BUILDS
+# The frozen build's views come from the installed platform, the ECO build's from the updated
+# kit, whose extraction rules carry the raised capacitance.
+views:
+	$(MAKE) --no-print-directory views-one
+	$(MAKE) --no-print-directory views-one VIEWS_BUILD=$(ECO_BUILD) \
+		VIEWS_PLATFORM=$(KIT_HOME)/platforms/asap7 VIEWS_RULES=$(KIT_DIR)/rcx_patterns.rules
 
 # An SDC that still sources the sign-off helper names a path outside the repository, so the
 # check must fail on it.
