@@ -39,3 +39,15 @@ scan-shift-final-fails: $(BUILD)/6_final.v | $(LOGS)
 .PHONY: check-straps-fails
 check-straps-fails: floorplan | $(LOGS)
 	! $(OPENROAD) tests/cases/straps_bad_move.tcl 2>&1 | tee $(LOGS)/check_straps_fails.log
+
+# WIRES KEPT BY THE REPAIR ROUND
+# The round must reroute only the nets it touched. The routed database before the round is
+# compared with the one after it, net by net; the same database compared with itself passes.
+.PHONY: round-wires round-wires-same
+round-wires: | $(LOGS)
+	$(OPENROAD) -python scripts/wire_diff.py $(BUILD)/5_2_route.odb $(BUILD)/5_3_fill.odb \
+		--touched $(BUILD)/reports/5_3_fill_rerouted.txt 2>&1 | tee $(LOGS)/round_wires.log
+
+round-wires-same: | $(LOGS)
+	$(OPENROAD) -python scripts/wire_diff.py $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.odb \
+		--touched $(BUILD)/reports/5_3_fill_rerouted.txt 2>&1 | tee $(LOGS)/round_wires_same.log

@@ -88,3 +88,9 @@ eco-report: eco-kit | $(ECO_LOGS)
 	$(OPENROAD) -python scripts/eco_report.py --list $(KIT_DIR)/dont_use.txt --run "the late-kit ECO" \
 		--out $(ECO_BUILD)/eco_changes.rst $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb \
 		2>&1 | tee $(ECO_LOGS)/eco_report.log
+
+# The ECO must keep every wire that it did not touch (see round-wires).
+.PHONY: eco-round-wires
+eco-round-wires: | $(ECO_LOGS)
+	$(OPENROAD) -python scripts/wire_diff.py $(BUILD)/6_final.odb $(ECO_BUILD)/5_3_fill.odb \
+		--touched $(ECO_BUILD)/reports/5_3_fill_rerouted.txt 2>&1 | tee $(ECO_LOGS)/round_wires.log
