@@ -1028,13 +1028,24 @@ with a delay buffer.
      - 350
      -
 
-The tree misses its insertion budget by 14.5 ps at SS (364.5 ps at
-``u_core_reset_sync``, extracted, R11), and the mid buffer under each gate is a
-stage that the budget did not hold. Skew is within its limit: 69.3 ps at SS,
+In R11 the tree missed its insertion budget by 14.5 ps at SS (364.5 ps at
+``u_core_reset_sync``, extracted), and the mid buffer under each gate is a
+stage that the budget did not hold. Skew was within its limit: 69.3 ps at SS,
 63.1 at TT and 61.8 at FF against 80. OCV on the roughly 210 ps below the tap
 counts on both the launch and the capture side, about 21 ps of the 80. The
-worst clock-pin slew is 43.5 ps at an SRAM clock pin, measured at SS, TT and
+worst clock-pin slew was 43.5 ps at an SRAM clock pin, measured at SS, TT and
 FF, against sign-off's 60 ps.
+
+In the closing run (R13) the tree builder put five buffers between the tap and
+the group buffers on the worst paths, where R11 had four, for 162 gates (155
+in R11). The extracted tree reads 396.1 ps of insertion at SS
+(``u_lookup/stash_addr_q[27]``) and 97.4, 90.3 and 88.1 ps of skew at SS, TT
+and FF, so both fail. On the worst setup path the launch register sits at
+333 ps (trunk 103 ps, five branch levels 130 ps, group buffer 40 ps, mid and
+leaf 59 ps) and the capture register behind a gate copy at 276 ps, since a
+gate copy with few registers drives a lighter mid and leaf than a free group
+does. Sign-off's clocks check still passes: port registers within 41.1 ps of
+the mean, and clock-pin slew 24.4 ps at TT against 60.
 
 Clock wires are estimated at 28 ohm/um and 0.172 fF/um. On R09 this gave the
 extracted insertion at SS within 0.1 ps. On R11 the same estimate read 395.3

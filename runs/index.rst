@@ -147,10 +147,23 @@ overflow and DRC are only measured once a tree or routing exists.
      - 1,174 changed instances (1.79%)
      - :doc:`r12_eco`
 
+   * - R13
+     - 9c25f81 (clean clone, ``make signoff``)
+     - the closing run: GDS, the repair round and a whole sign-off run
+     - -41.0
+     - -268
+     - +5.0
+     - 0
+     - 0
+     - 19,326 with macros (59%)
+     - :doc:`r13_closing`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
-layout of R10 with each module in a colour of its own (written by
-``flow/report.tcl``), ``final.png`` the routed layout of R11 (power nets
-hidden), ``r09_worst_paths.txt`` and ``r11_worst_paths.txt`` the worst setup
-and hold paths of those sign-off runs, and ``signoff.csv`` the figures that
-``signoff run --record`` wrote in R11. ``r12_eco_changes.rst`` is the ECO
-change report that ``scripts/eco_report.py`` wrote in R12.
+layout of R13 with each module in a colour of its own (written by
+``flow/report.tcl`` on the closing run's placed database), ``final.png`` the
+routed layout of R13 (power nets hidden), ``r09_worst_paths.txt``,
+``r11_worst_paths.txt`` and ``r13_worst_paths.txt`` the worst setup and hold
+paths of those sign-off runs, and ``signoff.csv`` the figures that ``signoff
+run --record`` wrote in R13 and R14. ``r12_eco_changes.rst`` and
+``r14_eco_changes.rst`` are the ECO change reports that
+``scripts/eco_report.py`` wrote in R12 and R14.
