@@ -49,9 +49,27 @@ if {![info exists ::env(SKIP_INCREMENTAL_REPAIR)] || !$::env(SKIP_INCREMENTAL_RE
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_hold.rpt
+
+  # The incremental routes above lengthen some nets round the table row, after the slew repair:
+  # R13 ended this stage with 120 slew misses at these parasitics (u_learner/_09616_/A2 at
+  # 789 ps), and 211 once routed. Slew and capacitance are repaired again on the final routes.
+  estimate_parasitics -global_routing
+  puts "route: [sta::max_slew_violation_count] slew misses after the incremental routes"
+  repair_design -slew_margin 20 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_slew.rpt
+
+  # The new buffers shorten paths, so hold is repaired once more on their routes.
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_last.rpt
   global_connect
 
   estimate_parasitics -global_routing
+  puts "route: [sta::max_slew_violation_count] slew misses at the end of the stage"
   report_tns -digits 1
   report_wns -digits 1
   report_worst_slack -max -digits 1

@@ -133,8 +133,16 @@ the ECO built:
   long nets between ``u_table``, ``u_learner``, ``u_lookup`` and
   ``u_inserter`` that are driven by x1 to x3 cells and whose routed wires
   detour: ``slot_binding[586]`` spans 84 um and is routed over 254 um,
-  ``net7147`` spans 103 um and is routed over 225 um. The repair at global
-  route, with its 20% slew margin, left them unbuffered.
+  ``net7147`` spans 103 um and is routed over 225 um. The detour is already in
+  the global route: the guides of ``slot_binding[586]`` add up to 282 um.
+  From its load in channel ch0 they run south to y = 61 um, over W0S1 on M5,
+  north on M3 through the 4 um gap beside the way 0 stack to the core's north
+  edge, east along it on M6 and M4, and south down channel ch1 to the driver,
+  since the east-west traffic across the table row has only M6 over the
+  macros. ``flow/route.tcl`` repairs slew before its two incremental global
+  routes and not after them, so nets that those routes lengthened keep their
+  small drivers. A repair after the last incremental route is the next step;
+  it was not run here.
 - Power on the workload run: 94.2 mW.
 
 The project's own checks in the same ``make signoff``
@@ -147,7 +155,12 @@ The project's own checks in the same ``make signoff``
 - ``clock-check``: fails with four items, insertion 396.1 ps at SS against 350
   and skew 97.4, 90.3 and 88.1 ps at SS, TT and FF against 80, on the
   extracted final database. R11 read 365.4 ps and 69.4 ps. The latest sink is
-  ``u_lookup/stash_addr_q[27]``.
+  ``u_lookup/stash_addr_q[27]``. Run by hand on the earlier databases, the same
+  check read 407.9 ps and 71.5 ps on the tree with its placement estimate
+  (``4_cts.odb``), and 397.6 ps and 98.7 ps on the routed database before the
+  repair round with the round's own extraction, so the round did not cause the
+  miss: the tree was already over its insertion limit when it was built, and
+  its skew grew by 27 ps from the estimate to the routed wires.
 - ``make views`` for the frozen build, run in the same clone afterwards
   (``make views-one``, 2 threads): every view check passes; 68,553 SPEF nets,
   882 LEF pins, ``clk`` clock-to-output 584.9, 456.3 and 387.1 ps at SS, TT
@@ -155,3 +168,48 @@ The project's own checks in the same ``make signoff``
 - ``make check-parser-span`` (outside ``make signoff``) on the placed
   database: fails, ``u_parser/w1`` spans 142.2 um and ``u_parser/w0`` 140.5 um
   against 64.
+
+Sign-off after the pending list was brought up to date
+-------------------------------------------------------
+
+From the project root at d979dcb's pending list, with ``build`` pointing at the
+closing clone's build folder and the figures of ``runs/signoff.csv`` recorded
+by the closing run, two more runs were made on the same databases (3 jobs
+each, each with an output folder of its own):
+
+::
+
+  signoff run signoff/dse.toml
+  SIGNOFF OPEN dse (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  signoff run signoff/dse.toml --release
+  SIGNOFF FAIL dse (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock comparison ran here (the clone has no copy of the specification's
+lock beside it, so there it was not applicable) and passes. A first release
+run, made before the recorded figures were copied into the project, also
+failed ``record`` on the old R11 figures (setup -119.6 ps and 3,744 excepted
+endpoints against -41.0 ps and 3,752).
+
+Slew repair after the last incremental route (tried to global route only)
+--------------------------------------------------------------------------
+
+Read again with its own parasitics, R13's global-route database holds 120
+slew misses, ``u_learner/_09616_/A2`` at 789 ps among them, although the stage
+had repaired slew with a 20% margin: the repair came before the two
+incremental routes that lengthened those nets. ``flow/route.tcl`` now repairs
+slew once more after them, then hold on the new buffers, each with an
+incremental route. Run on a copy of R13's tree database at 4 threads (so not
+comparable bit for bit with the 8-thread stage), the stage ends with:
+
+::
+
+  route: 120 slew misses after the incremental routes
+  route: 6 slew misses at the end of the stage
+  worst slack max -69.2
+  worst slack min 10.0
+
+against -100.1 ps of setup and -4.7 ps of hold at the end of R13's own stage.
+The change was made after R13 and was not run through detailed routing, so
+its effect on the routed block is not known; ``make signoff`` at the current
+commit runs it.
