@@ -8,8 +8,9 @@ ring of all 32 engines (south). The block is delivered flat and hard, so
 everything below is seen at its pins. Behaviour at the ports and the register
 map are specified in *Interface of the DHCP snooping engine*, and the sizes
 quoted here come from the *Design plan of the DHCP snooping engine*. The
-figures come from the routed and extracted block of the closing run R13 and,
-where they differ, from its ECO build, run R14 (see the runs table). The macro timing
+figures come from the routed and extracted block of the closing run R13. Its
+late-kit ECO (R14) kept no database, so the last ECO build with views and a
+sign-off run is R12, on the earlier R11 database (see the runs table). The macro timing
 and power rest on the kit's typical-only fakeram views with a doubled derate,
 so every figure that touches an SRAM is an estimate.
 

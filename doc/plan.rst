@@ -649,6 +649,11 @@ database, extracted again with the updated rules (``make kit``):
      - -8.22 ns
      -
 
+On the closing run's frozen build (R13), the late-kit ECO's own extraction
+with the updated rules read -94.9 ps of setup at SS against -41.0 ps with the
+kit's rules (53.9 ps, close to R09's 58.8), on 93 endpoints against 14, and 143
+slew pins against 80 (R14, before its edits).
+
 - Clock: the frozen tree needs 15.5 ps of insertion and 8 ps of skew in hand,
   so at most 334 ps of insertion and 72 ps of skew at SS. R11 has 364.5 ps and
   69.3 ps.

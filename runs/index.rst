@@ -158,12 +158,23 @@ overflow and DRC are only measured once a tree or routing exists.
      - 19,326 with macros (59%)
      - :doc:`r13_closing`
 
+   * - R14
+     - 9c25f81 (on the R13 database)
+     - late-kit ECO: banned cells replaced and repair round; the round refused its routed result
+     - -146.7 (round's own extraction)
+     - -4,514
+     - -0.7
+     - 0
+     - 0
+     - not measured (no database kept)
+     - :doc:`r14_eco`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
 layout of R13 with each module in a colour of its own (written by
 ``flow/report.tcl`` on the closing run's placed database), ``final.png`` the
 routed layout of R13 (power nets hidden), ``r09_worst_paths.txt``,
 ``r11_worst_paths.txt`` and ``r13_worst_paths.txt`` the worst setup and hold
 paths of those sign-off runs, and ``signoff.csv`` the figures that ``signoff
-run --record`` wrote in R13 and R14. ``r12_eco_changes.rst`` and
-``r14_eco_changes.rst`` are the ECO change reports that
-``scripts/eco_report.py`` wrote in R12 and R14.
+run --record`` wrote in R13 (the ``dse_eco`` rows are still R12's).
+``r12_eco_changes.rst`` is the ECO change report that ``scripts/eco_report.py``
+wrote in R12.

@@ -119,3 +119,14 @@ at SS, TT and FF, ``[frozen]`` from the frozen final database):
 Unchecked in this run: the hand-off views of the ECO build (``make views
 VIEWS_BUILD=build/dse_eco``), the release runs, and the equivalence proof of
 the replacement on this database by the project's own scripts.
+
+Views, built later
+------------------
+
+The ECO build's hand-off views were written afterwards from the R12 database,
+with the updated kit standing in for the platform (``make views-one THREADS=4
+VIEWS_BUILD=build/dse_eco VIEWS_PLATFORM=build/kit_home/platforms/asap7
+VIEWS_RULES=build/kit/rcx_patterns.rules``, with the view scripts of 9c25f81). All
+108 view checks pass: 67,552 SPEF nets, ``clk`` clock-to-output 633.8, 490.9
+and 412.3 ps at SS, TT and FF, and the ``clk`` tree from the pin 263.8 to
+359.1 ps at SS.

@@ -32,7 +32,7 @@ database was touched: 557 cells added, 40.080 um2 of banned cells replaced by
   eco_replace: OA31x2_ASAP7_75t_SL         21 -> OR3x1_ASAP7_75t_SL + AND2x2_ASAP7_75t_SL
   eco_replace: 263 banned instances of 14 masters replaced, 557 cells added, 0 resized, 40.080 -> 48.785 um2
 
-The full list with counts is in :doc:`r14_eco_changes`.
+The change report was not written (see below).
 
 Repair under the raised capacitance
 -----------------------------------
@@ -49,5 +49,39 @@ Repair under the raised capacitance
 - Threshold swaps alone took the failing endpoints from 93 to 8 but not the
   worst one, whose cells were already SLVT.
 - Detailed routing of the 1,859 nets took 87 minutes and ended with 3
-  markers. Its first build had still left 751 markers after eight passes,
-  mostly M2 shorts and end-of-line keep-outs, where R12's route was down to 89.
+  markers; after eight passes 751 had still been left, mostly M2 shorts and
+  end-of-line keep-outs, where R12's route was down to 89. The round then sent
+  the marked nets round again, and that route ended with none after 24
+  minutes.
+
+After routing
+-------------
+
+::
+
+  eco: before slow   setup   -94.9 ps tns  -1961.1 ps   93 ends  hold    22.1 ps  slew  143  cap   0
+  eco: after  slow   setup  -146.7 ps tns  -4513.9 ps  100 ends  hold    22.5 ps  slew  170  cap   0
+  eco: after  fast   setup   163.2 ps tns      0.0 ps    0 ends  hold    -0.7 ps  slew  137  cap   0
+  eco: 667 cells added, 173 resized (163 threshold swaps kept their wires), 0 moved, 263 removed, 1860 nets rerouted, 0 markers
+  Error: eco_round.tcl, 451 eco: worse than before: slow setup slack, slow setup total, slow setup endpoints,
+    slow slew, fast hold slack, fast hold total, fast hold endpoints, fast slew
+
+- Routed, the 1,860 nets came out far longer than their estimate: setup went
+  from -94.9 ps to -146.7 ps at SS, slew from 143 to 170 pins, and hold at FF
+  from +1.6 ps to -0.7 ps. The round refuses a result worse than its input, so
+  it stopped with an error and make deleted its database, as it deletes every
+  target of a failed recipe. The edited database before routing
+  (``reports/5_3_fill_edited.odb``) and the route with three markers before the
+  retry are kept; the routed result is not, so no ECO GDS exists and the ECO's
+  sign-off, its views, its own checks and its change report were not made.
+- ``make signoff`` would have built the ECO a third time for its next step, so
+  it was stopped there. Its frozen-build steps had run: see R13.
+- In the ECO the threshold swaps kept their wires, as they did in R13's round,
+  but the banned-cell replacement alone puts 557 cells down beside locked
+  neighbours and reroutes every net of them, and their wires detour round the
+  kept ones. In R12 the same edits on the R11 database went from -142.3 ps to
+  -164.4 ps. An ECO that meets its targets needs either routing that is not
+  held to the old wires around the replaced cells, or a frozen build with the
+  54 ps of setup and the slew room that the raised capacitance takes
+  (R13 before the ECO: -41.0 ps and 80 pins).
+

@@ -19,9 +19,12 @@ router marker. Its sign-off (SIGNOFF OPEN, 27 checks passed) passes every
 check but two, which stay open in
 `signoff/pending` with their figures and causes: setup at SS (-41.0 ps on 14
 endpoints) and slew (80 pins over 320 ps at SS). The late-kit ECO on R13's
-database (R14) was still routing when this was written, so the ECO column
-gives the last signed-off ECO build, R12 on the R11 database. Figures come
-from the runs the table names, on 8 threads.
+database (R14, built by the same `make signoff`) replaced all 263 banned
+cells, but once routed its figures were worse than before its edits (setup
+-146.7 ps at SS, 170 slew pins, hold -0.7 ps at FF), so the repair round
+refused the result and no ECO database was kept or signed off. The ECO column
+therefore gives the last ECO build with a sign-off run, R12 on the R11
+database. Figures come from the runs the table names, on 8 threads.
 
 ### Closed
 
@@ -85,12 +88,18 @@ from the runs the table names, on 8 threads.
   trunk (`make round-wires` fails, R13).
 - The parser's register groups spread up to 142.2 um against the 64 um that
   the plan derives (`make check-parser-span` fails).
-- The late-kit ECO on R13's database (R14) is not finished; the last ECO build
-  with a sign-off run (R12, on R11, SIGNOFF OPEN) misses setup, hold, slew,
-  IR drop and skew, as the table shows.
+- The late-kit ECO: on R13's database (R14) the banned-cell replacement (263
+  cells of 14 masters into 557) and the repair routed 1,860 nets, whose wires
+  detoured round the kept ones: -146.7 ps of setup and 170 slew pins after
+  routing, from -94.9 ps and 143 before the edits. The round refused the
+  result, so R14 has no database, GDS, views, change report or sign-off. The
+  last ECO build with a sign-off run (R12, on R11, SIGNOFF OPEN) misses setup,
+  hold, slew, IR drop and skew, as the table shows, and its views were built
+  (R12 record).
 - The frozen build's release run (`signoff run signoff/dse.toml --release`)
   gives SIGNOFF FAIL with 27 checks passed, failing on slack and electrical
-  (R13). The ECO build's release run was not made.
+  (R13). The ECO build's release run was not made, since R14 kept no
+  database.
 
 ### Known weaknesses
 
