@@ -447,6 +447,10 @@ if {$markers > [setting ECO_MAX_MARKERS 0]} {
   lappend worse "$markers router markers"
 }
 if {[llength $worse]} {
+  # make deletes the output of a failed stage, so the refused result is kept for its analysis
+  # (R14 lost its routed database that way).
+  file copy -force $eco_out $reports/${name}_refused.odb
+  puts "eco: the refused result is kept as $reports/${name}_refused.odb"
   error "eco: worse than before: [join $worse {, }]"
 }
 puts "eco: no figure worse than before, [elapsed] in all"

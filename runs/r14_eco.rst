@@ -74,6 +74,8 @@ After routing
   (``reports/5_3_fill_edited.odb``) and the route with three markers before the
   retry are kept; the routed result is not, so no ECO GDS exists and the ECO's
   sign-off, its views, its own checks and its change report were not made.
+  The round now copies a refused result to ``reports/<stage>_refused.odb``
+  before it stops (after this run, not yet exercised).
 - ``make signoff`` would have built the ECO a third time for its next step, so
   it was stopped there. Its frozen-build steps had run: see R13.
 - In the ECO the threshold swaps kept their wires, as they did in R13's round,
