@@ -15,7 +15,7 @@ $(BUILD)/4_cts.key: $(BUILD)/3_3_place.odb FORCE
 	@$(KEY) $@ $< flow/cts.tcl flow/sinks.tcl flow/setup.tcl $(SDC)
 
 $(BUILD)/5_1_grt.key: $(BUILD)/4_cts.key FORCE
-	@$(KEY) $@ $< flow/route.tcl flow/setup.tcl $(SDC) -- "$(SKIP_INCREMENTAL_REPAIR)"
+	@$(KEY) $@ $< flow/route.tcl flow/skew_pads.tcl flow/setup.tcl $(SDC) -- "$(SKIP_INCREMENTAL_REPAIR)"
 
 $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.key FORCE
 	@$(KEY) $@ $< flow/detail_route.tcl flow/setup.tcl
@@ -23,7 +23,7 @@ $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.key FORCE
 # The repair round's settings are part of its key.
 ROUND_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=5
 $(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.key FORCE
-	@$(KEY) $@ $< flow/eco_round.tcl flow/repair_round.tcl flow/setup.tcl $(SDC) -- "$(ROUND_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_round.tcl flow/repair_round.tcl flow/skew_pads.tcl flow/setup.tcl $(SDC) -- "$(ROUND_MARGINS)" "$(THREADS)"
 
 $(BUILD)/6_final.key: $(BUILD)/5_3_fill.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)

@@ -43,8 +43,22 @@ if {![info exists ::env(SKIP_INCREMENTAL_REPAIR)] || !$::env(SKIP_INCREMENTAL_RE
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_design.rpt
 
+  # Setup repair had six passes an endpoint in R13 and stopped at -108.1 ps with 11 endpoints
+  # left, all at its first attempt on them; it gets twenty here.
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 20 -skip_last_gasp -repair_tns 100 -max_passes 6
+  repair_timing -setup -setup_margin 20 -skip_last_gasp -repair_tns 100 -max_passes 20
+
+  # USEFUL SKEW
+  # Endpoints that the repair leaves failing get a later capture clock where their group has the
+  # hold and launch slack for it (skew_pads.tcl). R13's worst path was captured 57 ps ahead of its
+  # launch behind a gate copy, with 52 ps of hold slack at FF.
+  source $::env(DSE_ROOT)/flow/skew_pads.tcl
+  skew_pads 3 24 128 {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
   repair_timing -hold -hold_margin 10 -allow_setup_violations
   global_route -start_incremental
   detailed_placement
