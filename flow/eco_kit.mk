@@ -20,7 +20,7 @@ $(KIT_HOME)/platforms/asap7: | $(KIT_DIR)/dont_use.txt
 
 # ECO STAGE KEYS
 $(ECO_BUILD)/5_3_fill.key: FORCE | $(BUILD)/6_final.odb $(KIT_DIR)/dont_use.txt
-	@$(KEY) $@ $(BUILD)/6_final.odb $(KIT_FILES) flow/eco_kit.tcl flow/eco_replace.tcl flow/skew_pads.tcl \
+	@$(KEY) $@ $(BUILD)/6_final.odb $(KIT_FILES) flow/eco_kit.tcl flow/eco_replace.tcl flow/skew_pads.tcl scripts/spef_drop.py \
 		flow/eco_round.tcl flow/setup.tcl $(SDC) -- "$(THREADS)"
 
 $(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_3_fill.key FORCE
