@@ -23,7 +23,7 @@ $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.key FORCE
 # The repair round's settings are part of its key.
 ROUND_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=5
 $(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.key FORCE
-	@$(KEY) $@ $< flow/eco_round.tcl flow/repair_round.tcl flow/skew_pads.tcl flow/setup.tcl $(SDC) -- "$(ROUND_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_round.tcl flow/repair_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ROUND_MARGINS)" "$(THREADS)"
 
 $(BUILD)/6_final.key: $(BUILD)/5_3_fill.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
