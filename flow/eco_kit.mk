@@ -20,7 +20,7 @@ $(KIT_HOME)/platforms/asap7: | $(KIT_DIR)/dont_use.txt
 
 # ECO STAGE KEYS
 $(ECO_BUILD)/5_3_fill.key: FORCE | $(BUILD)/6_final.odb $(KIT_DIR)/dont_use.txt
-	@$(KEY) $@ $(BUILD)/6_final.odb $(KIT_FILES) flow/eco_kit.tcl flow/eco_replace.tcl flow/skew_pads.tcl scripts/spef_drop.py \
+	@$(KEY) $@ $(BUILD)/6_final.odb $(KIT_FILES) flow/eco_kit.tcl flow/eco_replace.tcl scripts/spef_drop.py \
 		flow/eco_round.tcl flow/setup.tcl $(SDC) -- "$(THREADS)"
 
 $(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_3_fill.key FORCE
@@ -28,12 +28,17 @@ $(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_3_fill.key FORCE
 
 # ECO ROUND
 # Banned cells are replaced, then slew, capacitance, setup and hold are repaired under the raised
-# capacitance, and only the touched nets are routed again.
+# capacitance, and only the touched nets are routed again. The replacement is not optional, as a
+# repair is, so a routed result that the round judges worse than its input is kept, with the
+# round's own figures in the log, and sign-off judges it against the same limits (R14 lost its
+# only routed ECO database to that refusal).
 $(ECO_BUILD)/5_3_fill.odb: $(ECO_BUILD)/5_3_fill.key | $(KIT_HOME)/platforms/asap7 $(ECO_LOGS)
 	$(ECO_KIT_RUN) ECO_IN=$(ROOT)/$(BUILD)/6_final.odb ECO_OUT=$(ROOT)/$@ \
 		ECO_EDITS=$(ROOT)/flow/eco_kit.tcl ECO_BAN_LIST=$(abspath $(KIT_DIR))/dont_use.txt \
 		ECO_SPEF= ECO_RULES= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-		$(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(ECO_LOGS)/5_3_fill.log
+		$(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(ECO_LOGS)/5_3_fill.log || \
+	{ grep -q '^Error: .*eco: worse than before' $(ECO_LOGS)/5_3_fill.log && test -f $@ && \
+	  echo "eco-kit: the routed ECO is kept although the round judges it worse than its input"; }
 
 # FINAL VIEWS
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key | $(ECO_BUILD)/5_3_fill.odb
