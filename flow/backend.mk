@@ -25,7 +25,12 @@ ROUND_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CA
 $(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.key FORCE
 	@$(KEY) $@ $< flow/eco_round.tcl flow/repair_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ROUND_MARGINS)" "$(THREADS)"
 
-$(BUILD)/6_final.key: $(BUILD)/5_3_fill.key FORCE
+# The last fixes run the same engine again on the round's routed result (flow/fix_round.tcl).
+FIX_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
+$(BUILD)/5_4_fix.key: $(BUILD)/5_3_fill.key FORCE
+	@$(KEY) $@ $< flow/eco_round.tcl flow/fix_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(FIX_MARGINS)" "$(THREADS)"
+
+$(BUILD)/6_final.key: $(BUILD)/5_4_fix.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
 
 $(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
@@ -51,9 +56,15 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.key | $(BUILD)/5_2_route.odb
 		ECO_EDITS=$(ROOT)/flow/repair_round.tcl \
 		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(LOGS)/5_3_fill.log
 
+# LAST FIXES
+$(BUILD)/5_4_fix.odb: $(BUILD)/5_4_fix.key | $(BUILD)/5_3_fill.odb
+	env $(FIX_MARGINS) ECO_IN=$(ROOT)/$(BUILD)/5_3_fill.odb ECO_OUT=$(ROOT)/$@ \
+		ECO_EDITS=$(ROOT)/flow/fix_round.tcl \
+		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(LOGS)/5_4_fix.log
+
 # FINAL VIEWS
-$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_3_fill.odb
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_4_fix.odb
+	FINAL_INPUT=5_4_fix.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@
@@ -91,7 +102,7 @@ check-plan-final: $(BUILD)/6_final.odb
 # whole run is made with SIGNOFF_ARGS=--record, which writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := clock-check clock-check-fails check-plan-final round-wires round-wires-same scan-shift-final \
+SIGNOFF_STEPS := clock-check clock-check-fails check-plan-final round-wires round-wires-same fix-wires scan-shift-final \
 	scan-shift-final-fails xcheck xcheck-fails \
 	eco-signoff-run eco-clock-check eco-check-plan eco-scan-shift eco-scan-shift-fails eco-banned \
 	eco-banned-fails eco-report eco-round-wires

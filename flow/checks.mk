@@ -51,3 +51,9 @@ round-wires: | $(LOGS)
 round-wires-same: | $(LOGS)
 	$(OPENROAD) -python scripts/wire_diff.py $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.odb \
 		--touched $(BUILD)/reports/5_3_fill_rerouted.txt 2>&1 | tee $(LOGS)/round_wires_same.log
+
+# The same comparison for the last fixes, against the round's routed result.
+.PHONY: fix-wires
+fix-wires: | $(LOGS)
+	$(OPENROAD) -python scripts/wire_diff.py $(BUILD)/5_3_fill.odb $(BUILD)/5_4_fix.odb \
+		--touched $(BUILD)/reports/5_4_fix_rerouted.txt 2>&1 | tee $(LOGS)/fix_wires.log

@@ -1,4 +1,6 @@
-set stage_input 5_3_fill.odb
+# The frozen build's last stage before this one is the last fixes (5_4_fix.odb); the late-kit
+# ECO ends on its round (5_3_fill.odb).
+set stage_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_3_fill.odb"}]
 source $::env(DSE_ROOT)/flow/setup.tcl
 set block [ord::get_db_block]
 file mkdir $::env(BUILD_DIR)/reports
