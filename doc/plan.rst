@@ -652,7 +652,10 @@ database, extracted again with the updated rules (``make kit``):
 On the closing run's frozen build (R13), the late-kit ECO's own extraction
 with the updated rules read -94.9 ps of setup at SS against -41.0 ps with the
 kit's rules (53.9 ps, close to R09's 58.8), on 93 endpoints against 14, and 143
-slew pins against 80 (R14, before its edits).
+slew pins against 80 (R14, before its edits). On R15's frozen build it read
+-52.8 ps against -17.9 ps (34.9 ps), on 70 endpoints against 5, and 5 slew
+pins against none, with hold at FF on -0.3 ps against +2.8 ps (R16, before its
+edits).
 
 - Clock: the frozen tree needs 15.5 ps of insertion and 8 ps of skew in hand,
   so at most 334 ps of insertion and 72 ps of skew at SS. R11 has 364.5 ps and
@@ -1051,6 +1054,16 @@ leaf 59 ps) and the capture register behind a gate copy at 276 ps, since a
 gate copy with few registers drives a lighter mid and leaf than a free group
 does. Sign-off's clocks check still passes: port registers within 41.1 ps of
 the mean, and clock-pin slew 24.4 ps at TT against 60.
+
+R15 keeps R13's tree and adds useful skew after it (``flow/skew_pads.tcl``): a
+pad buffer ahead of the gate or group buffer of a failing endpoint's group, where
+every path launched from the group keeps the pad's delay and 10 ps of setup
+slack and few of the group's data pins lack that hold slack on paths from other
+groups. At global route it padded one group (``clock_group_15``); in the repair
+round the estimate showed no failing endpoint, so it added none. The capture group of
+the last failing endpoints, ``u_lookup/u_address_gate/u_icg_1``, had 211 data
+pins short of a pad's hold slack on paths from other groups on R13's routed
+database, so useful skew does not reach it without a hold repair that large.
 
 Clock wires are estimated at 28 ohm/um and 0.172 fF/um. On R09 this gave the
 extracted insertion at SS within 0.1 ps. On R11 the same estimate read 395.3

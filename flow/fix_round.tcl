@@ -54,11 +54,24 @@ proc trim_hold_buffers {bound margin target} {
     puts [format "round: hold buffer %s off %s (hold slack %.1f ps, setup %.1f ps)" \
       [$inst getName] [get_full_name $pin] $hold $setup]
   }
-  # remove_buffers strips every buffer when it gets no name, so it is called once for each.
+  # The buffer's loads move to its input net, and the buffer and its output net go. This is done
+  # on the database, since remove_buffers stopped with GRT-0703 inside the incremental route after
+  # eight of them (R17's first try).
   foreach name [lsort -unique $names] {
-    if {[$block findInst $name] ne "NULL"} {
-      remove_buffers $name
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} {
+      continue
     }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
   }
   puts "round: [llength [lsort -unique $names]] hold buffers taken off paths below the margin"
 }

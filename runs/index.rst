@@ -169,6 +169,17 @@ overflow and DRC are only measured once a tree or routing exists.
      - not measured (no database kept)
      - :doc:`r14_eco`
 
+   * - R15
+     - 9be68d8 and ba7b39d (from the global route, on R13's placement and tree)
+     - closing run: setup repair at global route, useful skew, slew after the last route; GDS and a whole sign-off run
+     - -17.9
+     - -36
+     - +2.8
+     - 0
+     - 0
+     - 19,352 with macros (59%)
+     - :doc:`r15_closing`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
 layout of R13 with each module in a colour of its own (written by
 ``flow/report.tcl`` on the closing run's placed database), ``final.png`` the

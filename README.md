@@ -12,19 +12,15 @@ taken through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
 ![routed layout](runs/final.png)
 
-The design is **not signed off**, and release 1.0 is not reached. The closing
-run (R13, commit 9c25f81) built the frozen block with `make signoff` from a
-clean checkout: a routed GDS on the fixed 235.008 x 146.88 um outline with no
-router marker. Its sign-off (SIGNOFF OPEN, 27 checks passed) passes every
-check but two, which stay open in
-`signoff/pending` with their figures and causes: setup at SS (-41.0 ps on 14
-endpoints) and slew (80 pins over 320 ps at SS). The late-kit ECO on R13's
-database (R14, built by the same `make signoff`) replaced all 263 banned
-cells, but once routed its figures were worse than before its edits (setup
--146.7 ps at SS, 170 slew pins, hold -0.7 ps at FF), so the repair round
-refused the result and no ECO database was kept or signed off. The ECO column
-therefore gives the last ECO build with a sign-off run, R12 on the R11
-database. Figures come from the runs the table names, on 8 threads.
+The design is **not signed off**, and release 1.0 is not reached. The latest
+closing run (R15) rebuilt the frozen block from the global route on, at
+commits 9be68d8 and ba7b39d on R13's synthesis, placement and clock tree,
+whose inputs have not changed since: a routed GDS on the fixed 235.008 x
+146.88 um outline with no router marker. Its sign-off passes every check but
+one, setup at SS, which stays open in `signoff/pending` with its figure and
+cause: -17.9 ps on 5 of 20,769 endpoints (R13: -41.0 ps on 14). Slew now
+passes at every corner (R13: 80 pins over). ECO_STATUS_PLACEHOLDER
+Figures come from the runs the table names, on 8 threads.
 
 ### Closed
 
@@ -46,19 +42,23 @@ database. Figures come from the runs the table names, on 8 threads.
   11-beat ACK.
 - The fixed outline (die 1.6:1, 52.3% at the start), checked by the plan check
   with a bad outline case.
-- Static IR drop: 1.90% (13.3 mV) in R13, from 2.05% in R11. The table row
+- Static IR drop: 1.91% (13.4 mV) in R15, 1.90% in R13, from 2.05% in R11. The table row
   stands where both narrow SRAM stacks are crossed by two M5 strap pairs, and
   the pdn stage stops if any SRAM has fewer (`make check-straps-fails`).
 - The gap between the stacked narrow SRAMs: routing and DRC pass with no
-  marker (R11, R13).
-- Sign-off's clocks check: port registers within 41.1 ps of the mean arrival
-  (R13).
+  marker (R11, R13, R15).
+- Slew and capacitance at every corner and mode (R15: no pin over 320 ps, from
+  80 in R13). The global-route stage repairs slew again after its last
+  incremental routes, which had lengthened nets round the table row.
+- Sign-off's clocks check: port registers within 38.7 ps of the mean arrival
+  (R15).
 - Clock gates copied at placement so that no gate's registers span more than
   60 um (59.9 um in R13, from 208.7 um in R09).
-- The flow from synthesis to GDS as keyed `make` stages, with the repair round
-  after routing (threshold swaps alone for setup, which in R13 took setup from
-  -108.4 to -41.0 ps and slew from 211 to 80 pins, no figure worse), the kit
-  update script, the late-kit ECO stage with banned-cell replacement, and
+- The flow from synthesis to GDS as keyed `make` stages, with setup repair and
+  useful skew (pad buffers ahead of early capture groups) at global route, and
+  the repair round after routing (threshold swaps alone for setup, which in
+  R15 took setup from -140.5 to -17.9 ps and slew from 17 pins to none), the
+  kit update script, the late-kit ECO stage with banned-cell replacement, and
   `make views` for both builds.
 - The project's own checks: four-state reset check, scan shift through all
   nine chains of the placed and final netlists, the plan check on the placed
@@ -69,23 +69,22 @@ database. Figures come from the runs the table names, on 8 threads.
 
 ### Open
 
-- Setup at SS in `func`: -41.0 ps on 14 endpoints (R13). The worst path is the
-  parser's next-offset loop, `offset[0]` to `record_step[12]`, launched from a
-  free clock group at 333 ps and captured behind a clock gate copy at 276 ps;
-  without those 57 ps of skew it would pass. The other endpoints are in the
-  same loop and on the stash address of `u_lookup` and `u_learner`.
-- Slew: 80 pins over 320 ps at SS (R13), on long nets between the table, the
-  learner, the lookup and the inserter, driven by x1 to x3 cells, whose routed
-  wires detour to two or three times their pin span. The detours are already
-  in the global route, made by incremental routes that came after the stage's
-  slew repair (120 misses at its own parasitics). The stage now repairs slew
-  after them too; tried to global route only, that left 6.
-- Clock tree (own check): insertion 396.1 ps at SS against 350, and skew 97.4,
-  90.3 and 88.1 ps at SS, TT and FF against 80 (R13), worse than R11 (365.4 ps
-  and 69.4 ps). The latest sink is `u_lookup/stash_addr_q[27]`.
+- Setup at SS in `func`: -17.9 ps on 5 of 20,769 endpoints (R15), from -41.0
+  ps on 14 (R13). All five run from `u_table/u_way0/compare_key` through the
+  learner's key compare to `u_lookup/stash_addr_q`, over nets routed at up to
+  2.4 times their pin span, and carry hold buffers that the global-route
+  stage's hold repair put there (122 ps on the worst path, 81 ps of it at the
+  capture register's D pin). The global-route estimate was 67 ps optimistic
+  on that endpoint.
+- Clock tree (own check): insertion 396.3 ps at SS against 350, and skew 96.7,
+  89.9 and 87.9 ps at SS, TT and FF against 80 (R15, the tree of R13), worse
+  than R11 (365.4 ps and 69.4 ps). The latest sink is
+  `u_lookup/stash_addr_q[27]`.
 - The repair round reroutes the nets it touched, but the router also changed
-  the wires of 976 nets it did not touch, 34 of them clock nets with the
-  trunk (`make round-wires` fails, R13).
+  the wires of 799 nets it did not touch, 32 of them clock nets (`make
+  round-wires` fails, R15; 976 in R13). Its hold at FF ended 0.2 ps lower
+  than before it (+2.8 from +3.0 ps), so it also misses its bar of no figure
+  worse anywhere.
 - The parser's register groups spread up to 142.2 um against the 64 um that
   the plan derives (`make check-parser-span` fails).
 - The late-kit ECO: on R13's database (R14) the banned-cell replacement (263
@@ -111,8 +110,17 @@ database. Figures come from the runs the table names, on 8 threads.
   of 1 (679 per mille) and catches only the removal of kicks.
 - The clock wire estimate does not carry from one tree to the next (exact on
   R09, 31 ps high on R11).
-- The repair round's tie split repeats the one at placement, so it removes and
-  places again 232 tie cells and reroutes their nets (R13).
+- The global-route estimate is optimistic by up to 67 ps on the worst
+  endpoint (R15: -73.6 ps estimated, -140.5 ps extracted), so setup repaired
+  there with a 20 ps margin comes out failing once routed, and the repair
+  round's threshold swaps carry the rest.
+- The repair round's estimate of its own edits was 19 ps optimistic in R15
+  (+1.4 ps judged, -17.9 ps routed), so its pads ahead of early capture groups
+  found no failing endpoint to act on.
+- Once any net is estimated from the placement, each OpenROAD repair command
+  estimates every net that way again; repairs on a routed database therefore
+  run on the extraction alone, and the nets they change are timed without
+  wires until the round's final extraction.
 - SRAM timing and power rest on typical-only views with a doubled derate, so
   every figure that touches a macro is an estimate.
 
