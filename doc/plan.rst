@@ -655,7 +655,9 @@ kit's rules (53.9 ps, close to R09's 58.8), on 93 endpoints against 14, and 143
 slew pins against 80 (R14, before its edits). On R15's frozen build it read
 -52.8 ps against -17.9 ps (34.9 ps), on 70 endpoints against 5, and 5 slew
 pins against none, with hold at FF on -0.3 ps against +2.8 ps (R16, before its
-edits).
+edits). The signed-off frozen build R17 has +6.7 ps with the kit's rules and
+reads -28.5 ps with the updated rules (R18, before its edits): 35.2 ps, so the
+frozen build is still about 29 ps short of the room this section asks for.
 
 - Clock: the frozen tree needs 15.5 ps of insertion and 8 ps of skew in hand,
   so at most 334 ps of insertion and 72 ps of skew at SS. R11 has 364.5 ps and

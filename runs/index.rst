@@ -180,12 +180,36 @@ overflow and DRC are only measured once a tree or routing exists.
      - 19,352 with macros (59%)
      - :doc:`r15_closing`
 
+   * - R16
+     - 7ee5c17 (on the R15 database)
+     - late-kit ECO: banned cells replaced and repair round; kept and signed off (SIGNOFF OPEN)
+     - -112.6
+     - -3,996
+     - -4.0
+     - 0
+     - 0
+     - 19,369 with macros (59%)
+     - :doc:`r16_eco`
+
+   * - R17
+     - 569da03 (the last-fixes stage on R15's repair round)
+     - frozen build signed off: GDS and a whole sign-off run (SIGNOFF PASS)
+     - +6.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 19,352 with macros (59%)
+     - :doc:`r17_fix`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
-layout of R13 with each module in a colour of its own (written by
-``flow/report.tcl`` on the closing run's placed database), ``final.png`` the
-routed layout of R13 (power nets hidden), ``r09_worst_paths.txt``,
-``r11_worst_paths.txt`` and ``r13_worst_paths.txt`` the worst setup and hold
-paths of those sign-off runs, and ``signoff.csv`` the figures that ``signoff
-run --record`` wrote in R13 (the ``dse_eco`` rows are still R12's).
-``r12_eco_changes.rst`` is the ECO change report that ``scripts/eco_report.py``
-wrote in R12.
+layout of R13 (kept by R15 and R17) with each module in a colour of its own
+(written by ``flow/report.tcl`` on the closing run's placed database),
+``final.png`` the routed layout of R17 (power nets hidden; ``6_final.png`` of
+``flow/final.tcl``, scaled to 1,000 pixels), ``r09_worst_paths.txt``,
+``r11_worst_paths.txt``, ``r13_worst_paths.txt``, ``r15_worst_paths.txt`` and
+``r17_worst_paths.txt``
+the worst setup and hold paths of those sign-off runs, and ``signoff.csv`` the
+figures that ``signoff run --record`` wrote (the ``dse`` rows in R17, the
+``dse_eco`` rows in R16). ``r12_eco_changes.rst`` and ``r16_eco_changes.rst``
+are the ECO change reports that ``scripts/eco_report.py`` wrote in R12 and R16.

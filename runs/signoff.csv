@@ -4,35 +4,35 @@ dse,bench_fill_park_permille,689
 dse,bench_fill_refuse_permille,729
 dse,bench_lookup_latency_cycles,6
 dse,bench_lookup_permille,969
-dse,cell_area_um2,9217.77
+dse,cell_area_um2,9216.92
 dse,core_area_um2,32886.9
 dse,die_area_um2,34518
 dse,excepted_endpoints,3752
 dse,exceptions,10
-dse,hold_slack_ns,0.002822
+dse,hold_slack_ns,0.0049
 dse,max_delays_ns,1
 dse,period_ns,1
-dse,power_mw,94.2339
-dse,setup_slack_ns,-0.017937
+dse,power_mw,94.2352
+dse,setup_slack_ns,0.006748
 dse,synth_cells,53850
 dse,timed_endpoints,42388
-dse,wire_length_um,724558
+dse,wire_length_um,724556
 dse_eco,bench_ack_cycles_per_frame,48.2
 dse_eco,bench_fill_park_permille,689
 dse_eco,bench_fill_refuse_permille,729
 dse_eco,bench_lookup_latency_cycles,6
 dse_eco,bench_lookup_permille,969
-dse_eco,cell_area_um2,9066.06
+dse_eco,cell_area_um2,9234.8
 dse_eco,core_area_um2,32886.9
 dse_eco,die_area_um2,34518
-dse_eco,eco_changed_percent,1.78944
-dse_eco,excepted_endpoints,3744
+dse_eco,eco_changed_percent,1.58262
+dse_eco,excepted_endpoints,3752
 dse_eco,exceptions,10
-dse_eco,hold_slack_ns,-0.014175
+dse_eco,hold_slack_ns,-0.004027
 dse_eco,max_delays_ns,1
 dse_eco,period_ns,1
-dse_eco,power_mw,94.7703
-dse_eco,setup_slack_ns,-0.164418
-dse_eco,synth_cells,53225
-dse_eco,timed_endpoints,42374
-dse_eco,wire_length_um,717950
+dse_eco,power_mw,94.6559
+dse_eco,setup_slack_ns,-0.112618
+dse_eco,synth_cells,53850
+dse_eco,timed_endpoints,42388
+dse_eco,wire_length_um,725907

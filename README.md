@@ -12,15 +12,21 @@ taken through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
 ![routed layout](runs/final.png)
 
-The design is **not signed off**, and release 1.0 is not reached. The latest
-closing run (R15) rebuilt the frozen block from the global route on, at
-commits 9be68d8 and ba7b39d on R13's synthesis, placement and clock tree,
-whose inputs have not changed since: a routed GDS on the fixed 235.008 x
-146.88 um outline with no router marker. Its sign-off passes every check but
-one, setup at SS, which stays open in `signoff/pending` with its figure and
-cause: -17.9 ps on 5 of 20,769 endpoints (R13: -41.0 ps on 14). Slew now
-passes at every corner (R13: 80 pins over). ECO_STATUS_PLACEHOLDER
-Figures come from the runs the table names, on 8 threads.
+**The frozen build is signed off; the late-kit ECO build is not, so release
+1.0 is not reached.** The frozen block's closing runs R15 and R17 rebuilt it
+from the global route on, on R13's synthesis, placement and clock tree, whose
+inputs have not changed since (R15 at 9be68d8 and ba7b39d, R17 at 569da03 for
+its last stage): a routed GDS on the fixed 235.008 x 146.88 um outline with no
+router marker. `signoff run signoff/dse.toml` gives SIGNOFF PASS with 28
+checks passed, setup +6.7 ps at SS and hold +4.9 ps at FF, and the release
+run (`--release`) gives SIGNOFF PASS with 29 checks passed, the recorded
+figures among them. The late-kit ECO (R16, built by `make signoff` on R15's
+final database, before R17's last stage) replaced all 263 banned cells with
+1.58% of the cells changed, but misses setup (-112.6 ps at SS), hold (-4.0 ps
+at FF) and slew (70 pins) once its 1,888 changed nets are routed round the
+kept wires. The same ECO on R17's signed-off database (R18) read -28.5 ps
+before its edits, 24 ps better than R16, and was stopped before its route
+ended. Figures come from the runs the table names, on 8 threads.
 
 ### Closed
 
@@ -42,24 +48,31 @@ Figures come from the runs the table names, on 8 threads.
   11-beat ACK.
 - The fixed outline (die 1.6:1, 52.3% at the start), checked by the plan check
   with a bad outline case.
-- Static IR drop: 1.91% (13.4 mV) in R15, 1.90% in R13, from 2.05% in R11. The table row
+- Static IR drop: 1.91% (13.4 mV) in R17, from 2.05% in R11. The table row
   stands where both narrow SRAM stacks are crossed by two M5 strap pairs, and
   the pdn stage stops if any SRAM has fewer (`make check-straps-fails`).
 - The gap between the stacked narrow SRAMs: routing and DRC pass with no
-  marker (R11, R13, R15).
-- Slew and capacitance at every corner and mode (R15: no pin over 320 ps, from
-  80 in R13). The global-route stage repairs slew again after its last
-  incremental routes, which had lengthened nets round the table row.
-- Sign-off's clocks check: port registers within 38.7 ps of the mean arrival
-  (R15).
+  marker (R11, R13, R15, R17).
+- Setup and hold of the frozen build at SS, TT and FF in `func` and `shift`
+  (R17): setup +6.7 ps at SS, hold +4.9 ps at FF. R13 ended at -41.0 ps on 14
+  endpoints and R15 at -17.9 ps on 5. Setup repair with twenty passes at
+  global route and useful skew took R15 there; R17's last-fixes stage took
+  16 hold buffers off the D pins of paths below 20 ps where hold slack covered
+  them, and padded one gate copy's clock.
+- Slew and capacitance at every corner and mode (R15, R17: no pin over 320
+  ps, from 80 in R13). The global-route stage repairs slew again after its
+  last incremental routes, which had lengthened nets round the table row.
+- Sign-off's clocks check: port registers within 39.0 ps of the mean arrival
+  (R17).
 - Clock gates copied at placement so that no gate's registers span more than
   60 um (59.9 um in R13, from 208.7 um in R09).
 - The flow from synthesis to GDS as keyed `make` stages, with setup repair and
-  useful skew (pad buffers ahead of early capture groups) at global route, and
-  the repair round after routing (threshold swaps alone for setup, which in
-  R15 took setup from -140.5 to -17.9 ps and slew from 17 pins to none), the
-  kit update script, the late-kit ECO stage with banned-cell replacement, and
-  `make views` for both builds.
+  useful skew (pad buffers ahead of early capture groups) at global route, the
+  repair round after routing (threshold swaps alone for setup, which in R15
+  took setup from -140.5 to -17.9 ps and slew from 17 pins to none) and the
+  last-fixes stage on its routed result (R17: -17.9 to +6.7 ps, 24 nets
+  rerouted, no figure worse), the kit update script, the late-kit ECO stage
+  with banned-cell replacement, and `make views` for both builds.
 - The project's own checks: four-state reset check, scan shift through all
   nine chains of the placed and final netlists, the plan check on the placed
   and final databases, the SRAM strap check, the clock insertion and skew
@@ -69,36 +82,34 @@ Figures come from the runs the table names, on 8 threads.
 
 ### Open
 
-- Setup at SS in `func`: -17.9 ps on 5 of 20,769 endpoints (R15), from -41.0
-  ps on 14 (R13). All five run from `u_table/u_way0/compare_key` through the
-  learner's key compare to `u_lookup/stash_addr_q`, over nets routed at up to
-  2.4 times their pin span, and carry hold buffers that the global-route
-  stage's hold repair put there (122 ps on the worst path, 81 ps of it at the
-  capture register's D pin). The global-route estimate was 67 ps optimistic
-  on that endpoint.
-- Clock tree (own check): insertion 396.3 ps at SS against 350, and skew 96.7,
-  89.9 and 87.9 ps at SS, TT and FF against 80 (R15, the tree of R13), worse
+- Clock tree (own check): insertion 396.2 ps at SS against 350, and skew 96.8,
+  90.0 and 87.9 ps at SS, TT and FF against 80 (R17, the tree of R13), worse
   than R11 (365.4 ps and 69.4 ps). The latest sink is
-  `u_lookup/stash_addr_q[27]`.
+  `u_lookup/stash_addr_q[27]`. Sign-off's own clocks check passes.
 - The repair round reroutes the nets it touched, but the router also changed
   the wires of 799 nets it did not touch, 32 of them clock nets (`make
-  round-wires` fails, R15; 976 in R13). Its hold at FF ended 0.2 ps lower
-  than before it (+2.8 from +3.0 ps), so it also misses its bar of no figure
-  worse anywhere.
+  round-wires` fails, R15; 976 in R13), and the last-fixes stage those of 26
+  (13 clock nets; `make fix-wires` fails, R17). The round's hold at FF ended
+  0.2 ps lower than before it (+2.8 from +3.0 ps), so it also misses its bar
+  of no figure worse anywhere; the last-fixes stage worsened no figure.
 - The parser's register groups spread up to 142.2 um against the 64 um that
   the plan derives (`make check-parser-span` fails).
-- The late-kit ECO: on R13's database (R14) the banned-cell replacement (263
-  cells of 14 masters into 557) and the repair routed 1,860 nets, whose wires
-  detoured round the kept ones: -146.7 ps of setup and 170 slew pins after
-  routing, from -94.9 ps and 143 before the edits. The round refused the
-  result, so R14 has no database, GDS, views, change report or sign-off. The
-  last ECO build with a sign-off run (R12, on R11, SIGNOFF OPEN) misses setup,
-  hold, slew, IR drop and skew, as the table shows, and its views were built
-  (R12 record).
-- The frozen build's release run (`signoff run signoff/dse.toml --release`)
-  gives SIGNOFF FAIL with 27 checks passed, failing on slack and electrical
-  (R13). The ECO build's release run was not made, since R14 kept no
-  database.
+- The late-kit ECO (R16, on R15's final database): all 263 banned cells of 15
+  masters replaced (557 cells), 1,063 of 67,167 cells changed (1.58%, change
+  report in `runs/r16_eco_changes.rst`), no banned cell left, IR drop 1.95%.
+  Under the raised capacitance the frozen build read -52.8 ps before the
+  edits; once the 1,888 changed nets were routed round the kept wires the ECO
+  read -112.6 ps of setup at SS on 77 endpoints, -4.0 ps of hold at FF on two
+  scan inputs and 70 slew pins. `signoff run signoff/dse_eco.toml` gives
+  SIGNOFF OPEN with 27 checks passed, open slack, electrical and the
+  banned-cell goal, which sign-off cannot measure (`scripts/banned_cells.py`
+  stands in and finds none). Its views were built. The ECO built on R17's signed-off
+  database (R18) was stopped during its detailed route, so the ECO has not
+  yet been signed off on the frozen database that `make` now builds.
+- Release runs: the frozen build's gives SIGNOFF PASS (29 passed, R17); the
+  ECO build's (`signoff run signoff/dse_eco.toml --release`, R16) gives
+  SIGNOFF FAIL with 27 passed, failing slack, electrical and the banned-cell
+  goal.
 
 ### Known weaknesses
 
@@ -121,32 +132,49 @@ Figures come from the runs the table names, on 8 threads.
   estimates every net that way again; repairs on a routed database therefore
   run on the extraction alone, and the nets they change are timed without
   wires until the round's final extraction.
+- The frozen build has +6.7 ps of setup at SS, where the plan asks for the
+  35 ps that the updated kit's capacitance costs it (R18 before its edits:
+  -28.5 ps).
+- The ECO judged its edits at +5.8 ps and read -112.6 ps once routed (R16):
+  its 1,888 changed nets are timed on placement estimates and then routed
+  round the kept wires.
+- The last-fixes stage finds hold buffers by the repair's instance names
+  (`hold` and a number) and judges their delay by a fixed bound of 15 ps at
+  FF, not by the path.
 - SRAM timing and power rest on typical-only views with a doubled derate, so
   every figure that touches a macro is an estimate.
 
 ## Targets and measured results
 
-| target | limit | frozen build (R13, 9c25f81) | ECO build (R12, on the R11 database, e88a538) | state |
+| target | limit | frozen build (R17, 569da03, on R15's route) | ECO build (R16, on R15's final database, 7ee5c17) | state |
 |---|---|---|---|---|
-| core clock `clk` | 1.0 GHz at SS with OCV, 30 ps setup and 8 ps hold uncertainty | setup -41.0 ps at SS (14 of 20,769 endpoints), +125.6 at TT, +174.0 at FF; hold +5.0 ps at FF | setup -164.4 ps at SS (177 endpoints); hold -14.2 ps at FF on one scan input | open |
-| ring clock `ring_clk` | 200 MHz, 150 ps setup uncertainty | over +2,000 ps | over +2,000 ps | met |
-| ports (frame in 400 ps, frame out 450 ps, source guard 550 ps, ring 2.5 ns) | met at every corner | worst output setup +98.3 ps at SS (`scan_out[2]`), worst output hold +41.9 ps at FF | output setup and hold met at every corner | met |
-| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; shift setup +113.5 ps at SS | both timed at SS, TT and FF | met |
-| clock insertion | at most 350 ps | 396.1 ps at SS, 329.4 at TT, 296.6 at FF (extracted) | 386.7 ps at SS, 313.0 at TT, 280.2 at FF (updated rules) | open |
-| clock skew | at most 80 ps | 97.4 ps at SS, 90.3 at TT, 88.1 at FF | 83.5 ps at SS, 68.0 at TT, 66.4 at FF | open |
-| port registers near the mean arrival | within 50 ps | 41.1 ps | 25.0 ps | met |
-| slew and capacitance | Liberty's limits | 80 pins over 320 ps at SS; capacitance met | 138 pins over 320 ps at SS | open |
+| core clock `clk` | 1.0 GHz at SS with OCV, 30 ps setup and 8 ps hold uncertainty | setup +6.7 ps at SS, +123.8 at TT, +170.7 at FF; hold +22.5 ps at SS, +12.3 at TT, +4.9 at FF | setup -112.6 ps at SS (77 of 20,769 endpoints), +103.8 at TT, +154.4 at FF; hold -4.0 ps at FF on two scan inputs | frozen met, ECO open |
+| ring clock `ring_clk` | 200 MHz, 150 ps setup uncertainty | met at every corner | met at every corner | met |
+| ports (frame in 400 ps, frame out 450 ps, source guard 550 ps, ring 2.5 ns) | met at every corner | worst output setup +97.6 ps at SS (`scan_out[2]`), worst output hold +41.1 ps at FF | worst output setup +84.4 ps at SS, output hold +41.0 ps at FF | met |
+| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; shift setup +110.2 ps at SS | both timed at SS, TT and FF; shift setup +92.4 ps at SS | met |
+| clock insertion (own check) | at most 350 ps | 396.2 ps at SS, 329.6 at TT, 297.0 at FF (extracted) | 412.7 ps at SS, 342.7 at TT, 309.3 at FF (updated rules) | open |
+| clock skew (own check) | at most 80 ps | 96.8 ps at SS, 90.0 at TT, 87.9 at FF | 103.3 ps at SS, 94.7 at TT, 92.7 at FF | open |
+| port registers near the mean arrival | within 50 ps | 39.0 ps | 39.1 ps | met |
+| slew and capacitance | Liberty's limits | no pin over at any corner | 70 pins over 320 ps at SS, 54 at TT, 56 at FF | frozen met, ECO open |
 | routing and DRC | no marker | 0 router markers, DRC clean | 0 router markers, DRC clean | met |
-| LVS, equivalence, RTL match | pass | pass | LVS and equivalence pass; the rtl check passes with signoff 1.6d (it reported 19 learner registers as differing with the earlier version) | met |
-| static IR drop | at most 2% per rail | 1.90% (13.3 mV) | 2.06% at a narrow SRAM | met |
-| outline | die 1.6:1, 52% at the start | die 235.008 x 146.88 um (34,518 um2), core 230.688 x 142.56 um, 52.3% at the start, 59.2% final | same outline | met |
+| LVS, equivalence, RTL match | pass | pass | pass | met |
+| static IR drop | at most 2% per rail | 1.91% (13.4 mV) on VDD, 1.90% on VSS | 1.95% (13.6 mV) on VDD, 1.92% on VSS | met |
+| outline | die 1.6:1, 52% at the start | die 235.008 x 146.88 um (34,518 um2), core 230.688 x 142.56 um, 52.3% at the start, 59.3% final | same outline (sign-off's frozen check) | met |
 | lookup latency and throughput | at most 6 cycles, at least 875 per 1,000 | 6 cycles, 969 per 1,000 | same RTL | met |
-| SLVT share | at most 32% of cells | 18.2% of 67,050 cells (plan check on the final database) | 17.9% of 66,053 cells | met |
-| cells | about 50,000 | 53,860 at synthesis, 67,050 placed | 66,053 placed (frozen 65,607 + 731 - 285) | |
+| SLVT share | at most 32% of cells | 17.9% of 67,155 cells (plan check on the final database) | 18.2% of 67,563 cells | met |
+| cells | about 50,000 | 53,850 at synthesis, 67,155 placed | 67,563 placed (frozen 67,167 + 659 - 263) | |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, supply pins on M9 | same | met |
-| power | (figure only) | 94.2 mW on the workload run | 94.8 mW | |
-| ECO: banned cells | none | 263 in the frozen build (14 masters) | none (`scripts/banned_cells.py`, every Vt) | met |
-| ECO: changed instances | at most 10% | | 1,174 of 65,607, 1.79% (`scripts/eco_report.py`, and sign-off's `eco_changed_percent` goal) | met |
+| power | (figure only) | 94.2 mW on the workload run (76.3 mW in the SRAMs, 6.9 mW clock) | 94.7 mW | |
+| ECO: banned cells | none | 263 in the frozen build (15 masters) | none (`scripts/banned_cells.py`, every Vt; sign-off measures no such figure) | met |
+| ECO: changed instances | at most 10% | | 1,063 of 67,167, 1.58% (`scripts/eco_report.py`, and sign-off's `eco_changed_percent` goal) | met |
+
+The sign-off runs behind the table: for the frozen build `signoff run
+signoff/dse.toml -j 5 --record` from the project root at 569da03 with `build`
+pointing at R17's build (SIGNOFF PASS, 28 checks passed); for the ECO build
+`signoff run signoff/dse_eco.toml -j 3` from a copy of the project at the same
+pending list with `build` pointing at R15's build, where R16's ECO lies
+(SIGNOFF OPEN, 27 passed; open slack, electrical and goals). The own clock
+checks are `make clock-check` and `make eco-clock-check`.
 
 ## Layout of the repository
 
@@ -177,7 +205,7 @@ model` also needs Debian's `rumur`, which it installs. No other package is fetch
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the plan check and its two bad cases, the SRAM strap check's bad case, the four-state reset check and the scan shift simulation |
 | `make synth`, `make floorplan`, `make place` | the front end, each stage keyed on the content of its inputs |
-| `make cts`, `make route`, `make final` | the back end: clock tree, global and detailed routing, the repair round with fill, final views and GDS |
+| `make cts`, `make route`, `make final` | the back end: clock tree, global and detailed routing, the repair round with fill, the last fixes, final views and GDS |
 | `make kit` | the updated kit under `build/kit` (banned cells, raised M2 to M7 capacitance) |
 | `make eco-kit` | the late-kit ECO from the frozen final database into `build/dse_eco` |
 | `make views` | the hand-off views of both builds (`make views-one VIEWS_BUILD=...` for one) |
@@ -185,17 +213,19 @@ model` also needs Debian's `rumur`, which it installs. No other package is fetch
 | `make model` | the protocol models (outside CI) |
 
 `make signoff` builds the frozen block from a clean checkout to GDS (1 h 49 min
-on 8 threads in R13, of which detailed routing and the repair round took 76
-minutes), then runs the frozen sign-off beside the ECO build (about an hour
-and a half in R14, most of it detailed routing), then the ECO's sign-off, the
-clock insertion and skew check with each build's extraction, the plan check,
-the comparison of routed wires before and after each repair round, the scan
-shift through every chain with its bad case, the four-state reset check with
-its bad case, the banned-cell check on the ECO build and its failing run on
-the frozen build, and the ECO change report. It prints a count of passed and
-failed steps. R13 is such a run at 9c25f81; its frozen sign-off had to be
-started by hand (see the R13 record), and the commits since then change
-`scripts/stage_key`, the routed-wire comparison and the slew repair of the
-global-route stage, which was tried only to global route. The detailed route
-takes 24 GB of the machine's 47, so nothing large should run beside it.
+on 8 threads in R13; in R15 and R17 the global route took 16 minutes, the
+detailed route 33, the repair round 25 and the last fixes 27), then runs the
+frozen sign-off beside the ECO build (52 minutes for R16's round, most of it
+detailed routing), then the ECO's sign-off, the clock insertion and skew check
+with each build's extraction, the plan check, the comparison of routed wires
+before and after each repair round, the scan shift through every chain with
+its bad case, the four-state reset check with its bad case, the banned-cell
+check on the ECO build and its failing run on the frozen build, and the ECO
+change report. It prints a count of passed and failed steps. R13 is such a
+run from a clean checkout at 9c25f81. R15 and R16 come from one `make signoff
+SIGNOFF_ARGS=--record` at 7ee5c17 in a clone whose build folder began as a copy
+of R13's, so it rebuilt only the stages from the global route on; R17 added
+the last-fixes stage by `make final` at 569da03 the same way. The detailed
+route takes 24 GB of the machine's 47 and each sign-off run up to 9 GB, so no
+more than one sign-off should run beside a detailed route.
 `build/` is scratch, and a fresh checkout starts it empty.
