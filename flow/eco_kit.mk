@@ -171,26 +171,54 @@ eco-banned-fails: $(BUILD)/6_final.odb | kit $(ECO_LOGS)
 	! $(OPENROAD) -python scripts/banned_cells.py --list $(KIT_DIR)/dont_use.txt $(BUILD)/6_final.odb \
 		2>&1 | tee $(ECO_LOGS)/banned_cells_frozen.log
 
+# The ECO's routed netlist against the frozen one, with registers and macros paired by name.
+.PHONY: eco-netlist-match eco-netlist-match-fails
+eco-netlist-match: eco-kit | $(ECO_LOGS)
+	python3 scripts/netlist_match.py --work $(ECO_BUILD)/netlist_match $(BUILD)/6_final.v $(ECO_BUILD)/6_final.v \
+		2>&1 | tee $(ECO_LOGS)/netlist_match.log
+
+# One AND2 in a flop's D cone becomes OR2 in a copy of the ECO netlist, so the proof must fail
+# there, and fail on that point rather than on a tool or a file.
+eco-netlist-match-fails: eco-kit | $(ECO_LOGS)
+	! python3 scripts/netlist_match.py --mutate --work $(ECO_BUILD)/netlist_match_fails $(BUILD)/6_final.v \
+		$(ECO_BUILD)/6_final.v 2>&1 | tee $(ECO_LOGS)/netlist_match_fails.log
+	grep -q "^NETLIST MATCH FAIL: .* not proved equal" $(ECO_LOGS)/netlist_match_fails.log
+
 # The change report against the frozen build, also written for runs/.
 eco-report: eco-kit | $(ECO_LOGS)
 	$(OPENROAD) -python scripts/eco_report.py --list $(KIT_DIR)/dont_use.txt --run "the late-kit ECO" \
 		--out $(ECO_BUILD)/eco_changes.rst $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb \
 		2>&1 | tee $(ECO_LOGS)/eco_report.log
 
-# The ECO must keep every wire that it did not touch (see round-wires), in its round, its last
-# fixes and its closing round.
-.PHONY: eco-round-wires eco-fix-wires eco-close-wires
-eco-round-wires: | $(ECO_LOGS)
-	$(OPENROAD) -python scripts/wire_diff.py $(BUILD)/6_final.odb $(ECO_BUILD)/5_3_fill.odb \
-		--touched $(ECO_BUILD)/reports/5_3_fill_rerouted.txt 2>&1 | tee $(ECO_LOGS)/round_wires.log
+# The ECO must keep every wire that it did not touch (see round-wires), in each of its rounds.
+# The detoured nets that a last-fixes round routes again count as touched there.
+define wire_diff
+	$(OPENROAD) -python scripts/wire_diff.py $(1) $(ECO_BUILD)/$(2).odb --touched $(ECO_BUILD)/reports/$(3).txt \
+		2>&1 | tee $(ECO_LOGS)/$(4).log
+endef
 
-# The detoured nets that the last fixes route again count as touched there.
-eco-close-wires: | $(ECO_LOGS)
-	$(OPENROAD) -python scripts/wire_diff.py $(ECO_BUILD)/5_4_fix.odb $(ECO_BUILD)/5_5_close.odb \
-		--touched $(ECO_BUILD)/reports/5_5_close_rerouted.txt 2>&1 | tee $(ECO_LOGS)/close_wires.log
+define fix_touched
+	cut -d' ' -f1 $(ECO_BUILD)/reports/$(1)_detoured.txt | cat - $(ECO_BUILD)/reports/$(1)_rerouted.txt \
+		> $(ECO_BUILD)/reports/$(1)_touched.txt
+endef
+
+.PHONY: eco-round-wires eco-fix-wires eco-close-wires eco-refix-wires eco-last-wires eco-slew-wires
+eco-round-wires: | $(ECO_LOGS)
+	$(call wire_diff,$(BUILD)/6_final.odb,5_3_fill,5_3_fill_rerouted,round_wires)
 
 eco-fix-wires: | $(ECO_LOGS)
-	cut -d' ' -f1 $(ECO_BUILD)/reports/5_4_fix_detoured.txt | cat - $(ECO_BUILD)/reports/5_4_fix_rerouted.txt \
-		> $(ECO_BUILD)/reports/5_4_fix_touched.txt
-	$(OPENROAD) -python scripts/wire_diff.py $(ECO_BUILD)/5_3_fill.odb $(ECO_BUILD)/5_4_fix.odb \
-		--touched $(ECO_BUILD)/reports/5_4_fix_touched.txt 2>&1 | tee $(ECO_LOGS)/fix_wires.log
+	$(call fix_touched,5_4_fix)
+	$(call wire_diff,$(ECO_BUILD)/5_3_fill.odb,5_4_fix,5_4_fix_touched,fix_wires)
+
+eco-close-wires: | $(ECO_LOGS)
+	$(call wire_diff,$(ECO_BUILD)/5_4_fix.odb,5_5_close,5_5_close_rerouted,close_wires)
+
+eco-refix-wires: | $(ECO_LOGS)
+	$(call fix_touched,5_6_fix)
+	$(call wire_diff,$(ECO_BUILD)/5_5_close.odb,5_6_fix,5_6_fix_touched,refix_wires)
+
+eco-last-wires: | $(ECO_LOGS)
+	$(call wire_diff,$(ECO_BUILD)/5_6_fix.odb,5_7_close,5_7_close_rerouted,last_wires)
+
+eco-slew-wires: | $(ECO_LOGS)
+	$(call wire_diff,$(ECO_BUILD)/5_7_close.odb,5_8_slew,5_8_slew_rerouted,slew_wires)
