@@ -982,6 +982,16 @@ the latest clock sinks, the worst setup paths and all 239 slew misses of R09.
   spread the parser's own logic inside the region: the nets of its byte sum
   grew by half, and the worst setup slack before repair went from -94 ps
   without the region to -745 and -801 ps with it. The region was dropped.
+- Register boxes (R20, at placement only): the parser's six failing groups
+  are fixed in boxes sized from their flops at 0.60 through global
+  placement, then held in regions of the same boxes through repair and
+  legalization (``flow/trials/parser_boxes``). The window and ``offset``
+  stand in the channel between the frame stores, the small groups by their
+  loads. Every parser group then spans 52.8 um or less, and setup at
+  placement improves from -152.4 to -96.0 ps. Regions made before global
+  placement instead set off the placer's timing and routability passes early
+  and spread the design, so the registers are fixed first. The boxes are not
+  yet in the flow.
 
 The widths allowed follow from the budgets.
 
@@ -1006,8 +1016,9 @@ The widths allowed follow from the budgets.
 The plan check fails when any gate's registers span more than 60 um, judged on
 the placed database before the tree is built. The 64 um bound on the parser's
 register groups (a register with all its bits) is checked by
-``make check-parser-span``, which the placement does not pass (143.4 um for
-``hold_kind``, R10).
+``make check-parser-span``, which the flow's placement does not pass (142.2 um
+for ``u_parser/w1`` in R13's placement, which the signed-off build keeps) and
+the register boxes of R20 pass.
 
 Pins
 ~~~~
