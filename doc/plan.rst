@@ -982,16 +982,20 @@ the latest clock sinks, the worst setup paths and all 239 slew misses of R09.
   spread the parser's own logic inside the region: the nets of its byte sum
   grew by half, and the worst setup slack before repair went from -94 ps
   without the region to -745 and -801 ps with it. The region was dropped.
-- Register boxes (R20, at placement only): the parser's six failing groups
-  are fixed in boxes sized from their flops at 0.60 through global
-  placement, then held in regions of the same boxes through repair and
+- Register boxes (R20, a trial through global route): the parser's six
+  failing groups are fixed in boxes sized from their flops at 0.60 through
+  global placement, then held in regions of the same boxes through repair and
   legalization (``flow/trials/parser_boxes``). The window and ``offset``
   stand in the channel between the frame stores, the small groups by their
   loads. Every parser group then spans 52.8 um or less, and setup at
   placement improves from -152.4 to -96.0 ps. Regions made before global
   placement instead set off the placer's timing and routability passes early
-  and spread the design, so the registers are fixed first. The boxes are not
-  yet in the flow.
+  and spread the design, so the registers are fixed first. Through the tree
+  and global route the boxes leave less total negative slack (-1,158 against
+  -1,642 ps at SS) but an 18.5 ps lower worst slack (-89.0 against -70.5
+  ps), and the tree reaches the table SRAMs last, so the stage's hold repair
+  needs 182 buffers at their write data against 13. The boxes are not yet in
+  the flow.
 
 The widths allowed follow from the budgets.
 

@@ -224,10 +224,22 @@ overflow and DRC are only measured once a tree or routing exists.
      - 19,384 with macros (59%)
      - :doc:`r19_eco`
 
+   * - R20
+     - 9048c47 (clean checkout), 5f84b9c, ad00ab9
+     - frozen build rebuilt by ``make signoff`` from a clean checkout; ECO sign-off again (SIGNOFF OPEN, two ``tool:`` rows) and its release run; parser register boxes through global route (trial)
+     - +6.7 (frozen, clean)
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - as R17
+     - :doc:`r20_clean_and_checks`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
 layout of R13 (kept by R15 and R17) with each module in a colour of its own
 (written by ``flow/report.tcl`` on the closing run's placed database),
-``final.png`` the routed layout of R17 (power nets hidden; ``6_final.png`` of
+``r20_parser_boxes.png`` the placed layout of R20's register-box trial in
+the same colours, ``final.png`` the routed layout of R17 (power nets hidden; ``6_final.png`` of
 ``flow/final.tcl``, scaled to 1,000 pixels), ``r09_worst_paths.txt``,
 ``r11_worst_paths.txt``, ``r13_worst_paths.txt``, ``r15_worst_paths.txt``,
 ``r17_worst_paths.txt`` and ``r19_worst_paths.txt``
