@@ -108,9 +108,12 @@ names, on 8 threads.
 ### Open
 
 - Clock tree (own check): insertion 396.2 ps at SS against 350, and skew 96.8,
-  90.0 and 87.9 ps at SS, TT and FF against 80 (R17, the tree of R13), worse
-  than R11 (365.4 ps and 69.4 ps). The latest sink is
-  `u_lookup/stash_addr_q[27]`. Sign-off's own clocks check passes.
+  90.0 and 87.9 ps at SS, TT and FF against 80 (R17, the tree of R13). Three
+  trees built differently missed the insertion limit: R09 (381.0 ps), R11
+  (365.4 ps and 69.4 ps, the best) and R13. The latest sink is
+  `u_lookup/stash_addr_q[27]`. Sign-off's own clocks check passes. The tree
+  of R20's register-box trial reads 391.9 ps and 75.9 ps on its placement
+  estimate, against 407.9 ps and 71.5 ps for R13's.
 - The repair round reroutes the nets it touched, but the router also changed
   the wires of 799 nets it did not touch, 32 of them clock nets (`make
   round-wires` fails, R15; 976 in R13), and the last-fixes stage those of 26
