@@ -720,6 +720,15 @@ same weakness. They are not changed, since that would rebuild the signed-off
 frozen database; the next rebuild of the frozen block should destroy the
 touched nets' wires ahead of its incremental route.
 
+The detailed route of every round also changes wires of nets it did not
+touch, since the router rips up neighbours. A held route cures that: every
+untouched routed net is made special with its wire as special boxes and
+vias, its guides, tracks and the stored pin access points are cleared, the
+router routes only the nets without wires, and their wires are copied back
+into the round's database. On R17's last fixes this routed the 24 touched
+nets with no marker and no other wire changed, in 3 minutes instead of 19
+(R20, ``flow/trials/held_route``). It belongs in the same rebuild.
+
 Clocks and modes
 ----------------
 

@@ -1,11 +1,11 @@
 R20 Clean-checkout rebuild, the ECO's RTL match, and register boxes for the parser
 ==================================================================================
 
-R20 holds four pieces of work that change no signed-off database: the frozen
+R20 holds five pieces of work that change no signed-off database: the frozen
 build rebuilt by ``make signoff`` from a clean checkout, the ECO build's
 failing ``rtl`` check traced to sign-off's register pairing, the wire
-comparisons of the ECO's later rounds, and a third attempt at the parser's
-register spans, judged at placement.
+comparisons of the ECO's later rounds, a third attempt at the parser's
+register spans, and a detailed route that keeps every untouched wire.
 
 Clean checkout
 --------------
@@ -274,3 +274,47 @@ slack at global route is 18.5 ps lower, and the tree now reaches the table
 SRAMs last, which costs hold buffers at their write data. Neither variant has
 been routed or signed off, and the boxes are not in the flow. Taking them in
 changes the frozen build from placement on, and the late-kit ECO with it.
+
+Holding the untouched wires
+---------------------------
+
+The repair rounds' detailed route also changes wires of nets that they did
+not touch (26 in the frozen build's last fixes, 13 of them clock nets). The
+trial in ``flow/trials/held_route`` routes the last fixes of R17 again from
+the stage's own edited database (``reports/5_4_fix_edited.odb``, after the
+edits and the incremental global route):
+
+- ``hold_nets.py`` makes every routed signal net special, with its wire
+  rebuilt as special boxes and vias, and removes its wire, guides and
+  tracks. It also clears the stored pin access points. It lists the 24 nets
+  left without wires, the stage's own list.
+- ``route_held.tcl`` runs the stage's ``detailed_route`` at 6 threads. The
+  router sees the held nets as obstacles and routes only the 24.
+- ``splice_nets.py`` copies the 24 routed wires into a copy of the edited
+  database, and ``finish_spliced.tcl`` runs the stage's antenna check,
+  fillers, placement check and supply connection.
+
+Two faults came up on the way. The router stopped with DRT-0218 while the
+held nets kept their guides. With the guides cleared, it routed and then
+crashed (signal 11 in ``dbITerm::setAccessPoint``) until the stored access
+points were cleared as well.
+
+::
+
+  route: 0 markers
+  wire_diff: 20 kept nets changed their wires: 20 of the 24 touched nets, 0 untouched (0 clock)
+  wire_diff: PASS only touched nets changed their wires
+  length: .../build/dse/5_4_fix.odb: 24 nets, 146.614 um, 183 vias
+  length: .../5_4_fix_trial.odb: 24 nets, 148.377 um, 197 vias
+
+The route took 2 min 52 s and 5.1 GB, against 19 min 24 s and 24.8 GB for
+the stage's own, and a second run of the committed scripts gave the same
+figures. The four touched nets that do not count as kept are the ones the
+stage added. The antenna check finds no violation. The router's checker,
+run on five boxes around the touched nets (``check_boxes.tcl``), gives the
+same 57 markers on the trial's database, on the signed-off ``5_4_fix.odb``
+and on ``5_3_fill.odb``, none of them on a touched net. A check of the whole
+die was stopped at 26.6 GB. The trial's database was neither extracted nor
+timed, so its slack was not compared with the stage's. The method is not in
+``flow/eco_round.tcl``, whose change would rebuild the signed-off stages.
+

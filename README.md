@@ -119,7 +119,11 @@ names, on 8 threads.
   round-wires` fails, R15; 976 in R13), and the last-fixes stage those of 26
   (13 clock nets; `make fix-wires` fails, R17). The round's hold at FF ended
   0.2 ps lower than before it (+2.8 from +3.0 ps), so it also misses its bar
-  of no figure worse anywhere; the last-fixes stage worsened no figure.
+  of no figure worse anywhere; the last-fixes stage worsened no figure. A
+  detailed route with every untouched net held as special wiring
+  (`flow/trials/held_route`, R20) routed the last fixes' 24 nets again with
+  no marker and no untouched wire changed, in 3 minutes instead of 19, but it
+  is not in the flow, and its result was not timed.
 - The parser's register groups spread up to 142.2 um against the 64 um that
   the plan derives (`make check-parser-span` fails). Register boxes held
   through placement pass the check at placement (R20,
