@@ -20,17 +20,25 @@ $(BUILD)/5_1_grt.key: $(BUILD)/4_cts.key FORCE
 $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.key FORCE
 	@$(KEY) $@ $< flow/detail_route.tcl flow/setup.tcl
 
+# The repair engine: the round itself, the global route of its unrouted nets and the held route.
+ENGINE := flow/eco_round.tcl flow/eco_regroute.tcl scripts/hold_nets.py scripts/splice_nets.py
+
 # The repair round's settings are part of its key.
 ROUND_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=5
 $(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.key FORCE
-	@$(KEY) $@ $< flow/eco_round.tcl flow/repair_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ROUND_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< $(ENGINE) flow/repair_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ROUND_MARGINS)" "$(THREADS)"
 
 # The last fixes run the same engine again on the round's routed result (flow/fix_round.tcl).
 FIX_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 $(BUILD)/5_4_fix.key: $(BUILD)/5_3_fill.key FORCE
-	@$(KEY) $@ $< flow/eco_round.tcl flow/fix_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(FIX_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< $(ENGINE) flow/fix_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(FIX_MARGINS)" "$(THREADS)"
 
-$(BUILD)/6_final.key: $(BUILD)/5_4_fix.key FORCE
+# Threshold swaps keep every wire, so this stage routes nothing (flow/eco_swap.tcl).
+SWAP_MARGINS := SWAP_SETUP_MARGIN=10 SWAP_SLEW_MARGIN=10
+$(BUILD)/5_5_swap.key: $(BUILD)/5_4_fix.key FORCE
+	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(SWAP_MARGINS)" "$(THREADS)"
+
+$(BUILD)/6_final.key: $(BUILD)/5_5_swap.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
 
 $(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
@@ -62,9 +70,18 @@ $(BUILD)/5_4_fix.odb: $(BUILD)/5_4_fix.key | $(BUILD)/5_3_fill.odb
 		ECO_EDITS=$(ROOT)/flow/fix_round.tcl \
 		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(LOGS)/5_4_fix.log
 
+# LAST SWAPS
+# The last fixes of R21 ended 2.4 ps short at SS and one pin 0.4 ps over the slew limit, on cells
+# that the held route cannot size without routing again (a sizing round on that result read
+# +20.4 ps on its edits and -5.6 ps routed). Threshold swaps on the paths within 10 ps of zero and
+# on the drivers of pins within 10 ps of the slew limit close both without a wire changed.
+$(BUILD)/5_5_swap.odb: $(BUILD)/5_5_swap.key | $(BUILD)/5_4_fix.odb
+	env $(SWAP_MARGINS) SWAP_IN=$(ROOT)/$(BUILD)/5_4_fix.odb SWAP_OUT=$(ROOT)/$@ \
+		SWAP_SPEF=$(ROOT)/$(BUILD)/reports/5_4_fix_after.spef $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/5_5_swap.log
+
 # FINAL VIEWS
-$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_4_fix.odb
-	FINAL_INPUT=5_4_fix.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_5_swap.odb
+	FINAL_INPUT=5_5_swap.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@

@@ -22,7 +22,7 @@ ECO_LOG := $(dir $(ECO_OUT))logs/$(notdir $(basename $(ECO_OUT))).log
 # The key covers the input database, the engine, the edits script and every setting, so a
 # change to any of them runs the round again.
 $(ECO_KEY): $(ECO_IN) FORCE
-	@$(KEY) $@ $(ECO_IN) flow/eco_round.tcl flow/setup.tcl $(SDC) $(ECO_EDITS) -- \
+	@$(KEY) $@ $(ECO_IN) $(ENGINE) flow/setup.tcl $(SDC) $(ECO_EDITS) -- \
 		"$(THREADS)" $(foreach setting,$(ECO_SETTINGS),"$($(setting))")
 
 $(ECO_OUT): $(ECO_KEY)

@@ -26,36 +26,10 @@ proc regroute_detoured {} {
     puts "round: no detoured net to route again"
     return
   }
-  set guides $::reports/${::name}_detoured_guides.txt
-  exec env REGROUTE_IN=$::eco_in REGROUTE_LIST=$listing REGROUTE_OUT=$guides \
-    openroad -no_init -no_splash -threads [ord::thread_count] -exit $::env(DSE_ROOT)/flow/eco_regroute.tcl \
-    >@ stdout 2>@ stderr
-  # The new guides replace the old ones, and the nets lose their wires here.
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set file [open $guides]
-  set rows [split [string trim [read $file]] \n]
-  close $file
-  set nets {}
-  foreach row $rows {
-    lassign $row name layer via x0 y0 x1 y1 congested jumper term
-    set net [$block findNet $name]
-    if {![dict exists $nets $name]} {
-      dict set nets $name 1
-      $net clearGuides
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] \
-      $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-  }
-  puts "round: [dict size $nets] detoured nets routed globally again without their old wires"
-  return [dict keys $nets]
+  # The new guides replace the old ones, and the nets lose their wires here (eco_round.tcl).
+  set nets [regroute_nets $::eco_in $listing]
+  puts "round: [llength $nets] detoured nets routed globally again without their old wires"
+  return $nets
 }
 # This file is sourced at the round's top level, where 'name' is the stage's name.
 set detoured {}

@@ -21,35 +21,36 @@ $(KIT_HOME)/platforms/asap7: | $(KIT_DIR)/dont_use.txt
 # ECO STAGE KEYS
 $(ECO_BUILD)/5_3_fill.key: FORCE | $(BUILD)/6_final.odb $(KIT_DIR)/dont_use.txt
 	@$(KEY) $@ $(BUILD)/6_final.odb $(KIT_FILES) flow/eco_kit.tcl flow/eco_replace.tcl scripts/spef_drop.py \
-		flow/eco_round.tcl flow/setup.tcl $(SDC) -- "$(THREADS)"
+		$(ENGINE) flow/setup.tcl $(SDC) -- "$(THREADS)"
 
 # The last fixes' settings are part of their key.
 ECO_FIX_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 $(ECO_BUILD)/5_4_fix.key: $(ECO_BUILD)/5_3_fill.key FORCE
-	@$(KEY) $@ $< flow/eco_fix.tcl flow/eco_regroute.tcl flow/fix_round.tcl flow/skew_pads.tcl flow/eco_round.tcl \
+	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ENGINE) \
 		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(THREADS)"
 
 ECO_CLOSE_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
 $(ECO_BUILD)/5_5_close.key: $(ECO_BUILD)/5_4_fix.key FORCE
-	@$(KEY) $@ $< flow/eco_close.tcl flow/eco_round.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
+	@$(KEY) $@ $< flow/eco_close.tcl $(ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(ECO_CLOSE_MARGINS)" "$(THREADS)"
 
 # A second pass of both rounds on the closing round's result.
 $(ECO_BUILD)/5_6_fix.key: $(ECO_BUILD)/5_5_close.key FORCE
-	@$(KEY) $@ $< flow/eco_fix.tcl flow/eco_regroute.tcl flow/fix_round.tcl flow/skew_pads.tcl flow/eco_round.tcl \
+	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ENGINE) \
 		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(THREADS)"
 
 $(ECO_BUILD)/5_7_close.key: $(ECO_BUILD)/5_6_fix.key FORCE
-	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl flow/eco_round.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
+	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl $(ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(ECO_CLOSE_MARGINS)" "$(THREADS)"
 
 $(ECO_BUILD)/5_8_slew.key: $(ECO_BUILD)/5_7_close.key FORCE
-	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl flow/eco_round.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
+	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl $(ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(ECO_CLOSE_MARGINS)" "$(THREADS)"
 
 ECO_SWAP_MARGIN := 5
+ECO_SWAP_SLEW_MARGIN := 10
 $(ECO_BUILD)/5_9_swap.key: $(ECO_BUILD)/5_8_slew.key FORCE
-	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(ECO_SWAP_MARGIN)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(ECO_SWAP_MARGIN)" "$(ECO_SWAP_SLEW_MARGIN)" "$(THREADS)"
 
 $(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_9_swap.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
@@ -121,6 +122,7 @@ $(ECO_BUILD)/5_8_slew.odb: $(ECO_BUILD)/5_8_slew.key | $(ECO_BUILD)/5_7_close.od
 $(ECO_BUILD)/5_9_swap.odb: $(ECO_BUILD)/5_9_swap.key | $(ECO_BUILD)/5_8_slew.odb
 	$(ECO_KIT_RUN) SWAP_IN=$(ROOT)/$(ECO_BUILD)/5_8_slew.odb SWAP_OUT=$(ROOT)/$@ \
 		SWAP_SPEF=$(ROOT)/$(ECO_BUILD)/reports/5_8_slew_after.spef SWAP_SETUP_MARGIN=$(ECO_SWAP_MARGIN) \
+		SWAP_SLEW_MARGIN=$(ECO_SWAP_SLEW_MARGIN) \
 		$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_9_swap.log
 
 # FINAL VIEWS

@@ -38,6 +38,16 @@ proc run_phase {phase database} {
   return [lindex $status 2]
 }
 
+# The route is held: every routed net that the round did not touch is made special with its wire
+# as special boxes and vias (scripts/hold_nets.py), so that the router keeps it as an obstacle
+# and lays only the nets without wires; their wires are then copied back into the edited database
+# (scripts/splice_nets.py). Routed as they stood, R17's last fixes changed the wires of 26 nets
+# that they had not touched and took 19 min 24 s and 24.8 GB; held, the same 24 nets routed with
+# no marker and no other wire changed, in 2 min 52 s and 5.1 GB (R20).
+proc run_python {script args} {
+  exec openroad -no_init -no_splash -exit -python $::env(DSE_ROOT)/scripts/$script {*}$args >@ stdout 2>@ stderr
+}
+
 if {$phase eq "drive"} {
   if {[setting ECO_SPEF ""] eq "" && [run_phase extract $eco_in]} {
     error "eco: extraction of $eco_in failed"
@@ -46,14 +56,33 @@ if {$phase eq "drive"} {
     error "eco: edits failed"
   }
   set database $reports/${name}_edited.odb
-  for {set attempt 1} {[set status [run_phase route $database]] == 3} {incr attempt} {
+  if {[file size $reports/${name}_restore.txt] > 1} {
+    run_python splice_nets.py $database $eco_in $reports/${name}_restore.txt $database
+  }
+  if {[run_phase regroute $database]} {
+    error "eco: global route of the nets to route again failed"
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    run_python hold_nets.py $database $reports/${name}_held.odb $reports/${name}_route_nets.txt
+    set status [run_phase route $reports/${name}_held.odb]
+    if {$status == 0} {
+      break
+    }
+    if {$status != 3} {
+      error "eco: detailed route failed"
+    }
     if {$attempt == 4} {
       error "eco: detailed route still stops after $attempt attempts"
     }
+    if {[run_phase reopen $database]} {
+      error "eco: reopening nets for the route failed"
+    }
     set database $reports/${name}_retry.odb
   }
-  if {$status} {
-    error "eco: detailed route or final checks failed"
+  run_python splice_nets.py $database $reports/${name}_held_routed.odb $reports/${name}_route_nets.txt \
+    $reports/${name}_spliced.odb
+  if {[run_phase finish $reports/${name}_spliced.odb]} {
+    error "eco: final checks failed"
   }
   puts "eco: done in [elapsed]"
   exit
@@ -238,6 +267,50 @@ proc refresh_parasitics {} {
   puts "eco: [llength $changed] changed nets estimated from the placement"
 }
 
+# GLOBAL ROUTE WITHOUT OLD WIRES
+# The incremental global route takes its capacities from the routed wires as they stand when the
+# round starts, and the touched nets lose their wires only after the edits, so their own old
+# wires still block tracks while they are routed again. On R15's frozen database with the 263
+# banned cells' nets made to reroute, that gave 35,562 um of guides against 31,049 um with the
+# wires destroyed first. The listed nets, which have no wires by then, are routed globally again in
+# a session of their own (flow/eco_regroute.tcl), with capacities from the wires that are left,
+# and their new guides replace the old ones. Their wires, if any, are destroyed. DATABASE is the
+# routed database that the session reads, the current one as last written.
+proc regroute_nets {database listing} {
+  set guides [file rootname $listing]_guides.txt
+  exec env REGROUTE_IN=$database REGROUTE_LIST=$listing REGROUTE_OUT=$guides \
+    openroad -no_init -no_splash -threads [ord::thread_count] -exit $::env(DSE_ROOT)/flow/eco_regroute.tcl \
+    >@ stdout 2>@ stderr
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $guides]
+  set rows [split [string trim [read $file]] \n]
+  close $file
+  set nets {}
+  foreach row $rows {
+    lassign $row net_name layer via x0 y0 x1 y1 congested jumper term
+    set net [$block findNet $net_name]
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name 1
+      $net clearGuides
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] \
+      $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+  foreach net_name [dict keys $nets] {
+    dict set ::regrouted $net_name 1
+  }
+  return [dict keys $nets]
+}
+set regrouted {}
+
 if {$phase eq "edit"} {
   # BEFORE
   # ECO_SPEF names corner and file pairs to start from instead of an extraction.
@@ -350,76 +423,145 @@ if {$phase eq "edit"} {
   puts "eco: [dict size $touched] nets to reroute"
 
   global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
-  puts "eco: global route done at [elapsed]"
+  puts "eco: incremental global route done at [elapsed]"
+
+  # KEPT WIRES
+  # The edits and the incremental global route also leave without wires nets whose pins did not
+  # change, such as those of threshold swaps (665 nets in R21's first try of the repair round on
+  # R17's route), and the router then laid them anew. Their pins and the cells at them are as
+  # before, so they get their input wires back (the drive phase, scripts/splice_nets.py). Only the
+  # touched nets and those that the edits script routed globally on purpose (eco_fix.tcl's detoured
+  # nets) are routed again.
+  set restore {}
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set net_name [$net getName]
+    if {[dict exists $touched $net_name] || [dict exists $regrouted $net_name]} {
+      lappend reroute $net_name
+    } else {
+      lappend restore $net_name
+    }
+  }
+  foreach {file names} [list restore $restore regroute $reroute] {
+    set listing [open $reports/${name}_$file.txt w]
+    puts $listing [join [lsort $names] \n]
+    close $listing
+  }
+  puts "eco: [llength $restore] nets lost their wires in the edits without a change of pins,\
+    [llength $reroute] nets to route again"
 
   write_db $reports/${name}_edited.odb
   write_state
   exit
 }
 
-# DETAILED ROUTE
-source $reports/${name}_state.tcl
-
-# Nets that kept their wires count as routed, so the router's first three rounds lay only the
-# nets without wires. It can still stop with DRT-1231 on a pin of an untouched net, when the
-# access points found in this session miss the end of the old wire. Those nets lose their wires
-# too, and the route starts again from a saved copy in a new session, since the router keeps its
-# own state from the failed run.
-set route_log ""
-set code [catch {
-  tee -variable route_log [list detailed_route \
-    -output_drc $reports/${name}_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1]
-} message]
-if {$code} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$message ne "DRT-1231" || ![llength $pins]} {
-    error $message
+# GLOBAL ROUTE OF THE NETS TO ROUTE AGAIN
+# On the edited database with the kept wires back in place, so that they count in the capacities.
+if {$phase eq "regroute"} {
+  if {[file size $reports/${name}_regroute.txt] > 1} {
+    set regrouted [regroute_nets $eco_in $reports/${name}_regroute.txt]
+    puts "eco: [llength $regrouted] nets routed globally again without old wires at [elapsed]"
+    write_db $eco_in
   }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set touched [$net getName] 1
-    puts "eco: rerouting [$net getName] for $pin"
-  }
-  write_db $reports/${name}_retry.odb
-  write_state
-  exit 3
+  exit
 }
-set markers [drt::detailed_route_num_drvs]
-puts "eco: detailed route done at [elapsed], $markers markers"
 
-# A marker that the router's repair rounds cannot clear (R11: a repair buffer's wire along the
-# top edge of a frame store macro on M3) goes the same way: its nets lose their wires and the
-# route starts again from a saved copy, with fresh guides for them.
-if {$markers > 0} {
-  set report [open $reports/${name}_drc.rpt]
-  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
-  close $report
-  set destroyed 0
-  foreach token $nets {
-    set net [$block findNet [string range $token 4 end]]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
+# DETAILED ROUTE
+# On the held database (see the drive phase above), so only the nets without wires are laid.
+# The router can still stop with DRT-1231 on a pin whose access points found in this session miss
+# the end of an old wire, and a marker can stay that its repair rounds cannot clear (R11: a repair
+# buffer's wire along the top edge of a frame store macro on M3). The nets concerned that are held
+# are listed to lose their wires in the edited database (the reopen phase), and the route starts
+# again from there in a new session, since the router keeps its own state from a failed run.
+proc write_reopen {names} {
+  set listing [open $::reports/${::name}_reopen.txt w]
+  puts $listing [join [lsort -unique $names] \n]
+  close $listing
+}
+
+#
+# The router cannot move a held wire, so a marker between a held net and a routed one stays to
+# the end of its rounds: on R17's route, R21's first try of the repair round was down to 4 markers
+# after its 8th round and ended its 64 rounds with 6, at 17 min 46 s. The held route therefore
+# stops after ECO_HELD_ITERATIONS rounds, and the held nets that are left in markers are routed
+# in the next attempt.
+if {$phase eq "route"} {
+  set route_log ""
+  set code [catch {
+    tee -variable route_log [list detailed_route \
+      -output_drc $reports/${name}_drc.rpt \
+      -drc_report_iter_step 10 \
+      -droute_end_iter [setting ECO_HELD_ITERATIONS 12] \
+      -verbose 1]
+  } message]
+  if {$code} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || ![llength $pins]} {
+      error $message
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set names {}
+    foreach {match pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      lappend names [$net getName]
+      puts "eco: rerouting [$net getName] for $pin"
     }
-    dict set touched [$net getName] 1
-    incr destroyed
-    puts "eco: rerouting [$net getName] for a marker"
-  }
-  if {$destroyed} {
-    write_db $reports/${name}_retry.odb
-    write_state
+    write_reopen $names
     exit 3
   }
+  set markers [drt::detailed_route_num_drvs]
+  puts "eco: detailed route done at [elapsed], $markers markers"
+  write_db $reports/${name}_held_routed.odb
+  set file [open $reports/${name}_markers.txt w]
+  puts $file $markers
+  close $file
+
+  if {$markers > 0} {
+    set report [open $reports/${name}_drc.rpt]
+    set tokens [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+    close $report
+    set names {}
+    foreach token $tokens {
+      set net [$block findNet [string range $token 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net isSpecial]} {
+        lappend names [$net getName]
+        puts "eco: rerouting [$net getName] for a marker"
+      }
+    }
+    if {[llength $names]} {
+      write_reopen $names
+      exit 3
+    }
+  }
+  exit
 }
+
+# REOPENING NETS
+if {$phase eq "reopen"} {
+  source $reports/${name}_state.tcl
+  set file [open $reports/${name}_reopen.txt]
+  foreach net_name [split [string trim [read $file]] \n] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set touched $net_name 1
+  }
+  close $file
+  write_db $reports/${name}_retry.odb
+  write_state
+  exit
+}
+
+# FINISH
+# On the spliced database: the held route's wires in the edited database.
+source $reports/${name}_state.tcl
+set file [open $reports/${name}_markers.txt]
+set markers [string trim [read $file]]
+close $file
 
 check_antennas -report_file $reports/${name}_antennas.rpt
 

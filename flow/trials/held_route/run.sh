@@ -18,10 +18,10 @@ step() {
   echo "$name: $(cat "$name.time")"
 }
 
-step hold openroad -no_init -no_splash -exit -python "$here/hold_nets.py" 5_4_fix_edited.odb held.odb route_nets.txt
+step hold openroad -no_init -no_splash -exit -python "$DSE_ROOT/scripts/hold_nets.py" 5_4_fix_edited.odb held.odb route_nets.txt
 step route openroad -no_init -no_splash -threads 6 -exit "$here/route_held.tcl"
 grep "^route:" route.log
-step splice openroad -no_init -no_splash -exit -python "$here/splice_nets.py" \
+step splice openroad -no_init -no_splash -exit -python "$DSE_ROOT/scripts/splice_nets.py" \
   5_4_fix_edited.odb held_routed.odb route_nets.txt 5_4_fix_spliced.odb
 step finish openroad -no_init -no_splash -threads 6 -exit "$here/finish_spliced.tcl"
 

@@ -1,3 +1,6 @@
+"""Held route, last step: the wires that the router laid on the held database are copied into
+the round's edited database, net by net, so that every other wire stays as it was. Usage:
+openroad -python scripts/splice_nets.py EDITED.odb HELD_ROUTED.odb ROUTE_NETS.txt OUT.odb"""
 import sys
 
 import odb

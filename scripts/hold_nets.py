@@ -1,3 +1,7 @@
+"""Held route, first step: every routed signal net of a round's edited database is made special,
+its wire laid again as special boxes and vias, so that the detailed router keeps it as an obstacle
+and routes only the nets without wires (the ones the round touched). Usage:
+openroad -python scripts/hold_nets.py EDITED.odb HELD.odb ROUTE_NETS.txt"""
 import sys
 
 import odb
