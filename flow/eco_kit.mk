@@ -5,7 +5,13 @@
 ECO_BUILD := build/dse_eco
 ECO_LOGS := $(ECO_BUILD)/logs
 KIT_HOME := build/kit_home
-ECO_KIT_RUN = FLOW_HOME=$(abspath $(KIT_HOME)) BUILD_DIR=$(ROOT)/$(ECO_BUILD)
+# The ECO's rounds run the repair engine through flow/eco_drive.tcl, whose held route keeps the
+# wires of each attempt, with 6 router rounds an attempt, at most 6 attempts, and the nets within
+# 0.4 um of a marker that an attempt could not clear routed again too; markers still left then get
+# one route that holds nothing.
+ECO_HELD := ECO_HELD_ITERATIONS=6 ECO_HELD_ATTEMPTS=6 ECO_HELD_RADIUS=0.4
+ECO_ENGINE := $(ENGINE) flow/eco_drive.tcl scripts/marker_neighbours.py
+ECO_KIT_RUN = FLOW_HOME=$(abspath $(KIT_HOME)) BUILD_DIR=$(ROOT)/$(ECO_BUILD) $(ECO_HELD)
 KIT_FILES = $(KIT_DIR)/dont_use.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 
 .PHONY: eco-kit eco-signoff-run eco-clock-check eco-check-plan eco-scan-shift eco-scan-shift-fails \
@@ -21,31 +27,31 @@ $(KIT_HOME)/platforms/asap7: | $(KIT_DIR)/dont_use.txt
 # ECO STAGE KEYS
 $(ECO_BUILD)/5_3_fill.key: FORCE | $(BUILD)/6_final.odb $(KIT_DIR)/dont_use.txt
 	@$(KEY) $@ $(BUILD)/6_final.odb $(KIT_FILES) flow/eco_kit.tcl flow/eco_replace.tcl scripts/spef_drop.py \
-		$(ENGINE) flow/setup.tcl $(SDC) -- "$(THREADS)"
+		$(ECO_ENGINE) flow/setup.tcl $(SDC) -- "$(ECO_HELD)" "$(THREADS)"
 
 # The last fixes' settings are part of their key.
 ECO_FIX_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 $(ECO_BUILD)/5_4_fix.key: $(ECO_BUILD)/5_3_fill.key FORCE
-	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ENGINE) \
-		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_ENGINE) \
+		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 ECO_CLOSE_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
 $(ECO_BUILD)/5_5_close.key: $(ECO_BUILD)/5_4_fix.key FORCE
-	@$(KEY) $@ $< flow/eco_close.tcl $(ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_close.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 # A second pass of both rounds on the closing round's result.
 $(ECO_BUILD)/5_6_fix.key: $(ECO_BUILD)/5_5_close.key FORCE
-	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ENGINE) \
-		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_ENGINE) \
+		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 $(ECO_BUILD)/5_7_close.key: $(ECO_BUILD)/5_6_fix.key FORCE
-	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl $(ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 $(ECO_BUILD)/5_8_slew.key: $(ECO_BUILD)/5_7_close.key FORCE
-	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl $(ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 ECO_SWAP_MARGIN := 5
 ECO_SWAP_SLEW_MARGIN := 10
@@ -65,7 +71,7 @@ $(ECO_BUILD)/5_3_fill.odb: $(ECO_BUILD)/5_3_fill.key | $(KIT_HOME)/platforms/asa
 	$(ECO_KIT_RUN) ECO_IN=$(ROOT)/$(BUILD)/6_final.odb ECO_OUT=$(ROOT)/$@ \
 		ECO_EDITS=$(ROOT)/flow/eco_kit.tcl ECO_BAN_LIST=$(abspath $(KIT_DIR))/dont_use.txt \
 		ECO_SPEF= ECO_RULES= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-		$(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(ECO_LOGS)/5_3_fill.log || \
+		$(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(ECO_LOGS)/5_3_fill.log || \
 	{ grep -q '^Error: .*eco: worse than before' $(ECO_LOGS)/5_3_fill.log && test -f $@ && \
 	  echo "eco-kit: the routed ECO is kept although the round judges it worse than its input"; }
 
@@ -90,7 +96,7 @@ $(ECO_BUILD)/5_3_fill.odb: $(ECO_BUILD)/5_3_fill.key | $(KIT_HOME)/platforms/asa
 define eco_pass
 	$(ECO_KIT_RUN) $(3) ECO_IN=$(ROOT)/$(ECO_BUILD)/$(2) ECO_OUT=$(ROOT)/$@ \
 		ECO_EDITS=$(ROOT)/flow/$(1) ECO_SPEF= ECO_RULES= $(4) \
-		$(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(ECO_LOGS)/$(basename $(notdir $@)).log || \
+		$(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(ECO_LOGS)/$(basename $(notdir $@)).log || \
 	{ grep -q '^Error: .*eco: worse than before' $(ECO_LOGS)/$(basename $(notdir $@)).log && test -f $@ && \
 	  echo "eco-kit: $(5) routed result is kept although the round judges it worse than its input"; }
 endef
