@@ -658,6 +658,8 @@ pins against none, with hold at FF on -0.3 ps against +2.8 ps (R16, before its
 edits). The signed-off frozen build R17 has +6.7 ps with the kit's rules and
 reads -28.5 ps with the updated rules (R18, before its edits): 35.2 ps, so the
 frozen build is still about 29 ps short of the room this section asks for.
+R21's frozen build has +1.0 ps and reads -38.1 ps with the updated rules
+(39.1 ps; the ECO round's extraction before its edits), about 34 ps short.
 
 - Clock: the frozen tree needs 15.5 ps of insertion and 8 ps of skew in hand,
   so at most 334 ps of insertion and 72 ps of skew at SS. R11 has 364.5 ps and
@@ -715,19 +717,58 @@ at SS):
 - The threshold swaps (``flow/eco_swap.tcl``) take every cell on the paths
   within 5 ps of zero at SS to its SLVT twin, which keeps every wire.
 
-The frozen build's repair round and last fixes share the same engine and the
-same weakness. They are not changed, since that would rebuild the signed-off
-frozen database; the next rebuild of the frozen block should destroy the
-touched nets' wires ahead of its incremental route.
+- The threshold swaps also take the driver of every net with a pin within
+  10 ps of the slew limit at SS to its SLVT twin, whose faster edge needs no
+  new wire. The frozen build ends with the same stage (``5_5_swap``, paths
+  within 10 ps).
 
-The detailed route of every round also changes wires of nets it did not
-touch, since the router rips up neighbours. A held route cures that: every
-untouched routed net is made special with its wire as special boxes and
-vias, its guides, tracks and the stored pin access points are cleared, the
-router routes only the nets without wires, and their wires are copied back
-into the round's database. On R17's last fixes this routed the 24 touched
-nets with no marker and no other wire changed, in 3 minutes instead of 19
-(R20, ``flow/trials/held_route``). It belongs in the same rebuild.
+Since R21 the engine, in the frozen build's repair round and last fixes and
+in every round of the ECO, keeps every wire that its edits did not make
+wrong:
+
+- After the edits and the incremental global route, the nets that lost their
+  wires although their pins did not change (the nets of threshold swaps, 665
+  in R21's repair round) get their input wires back
+  (``scripts/splice_nets.py``).
+- The touched nets, and the detoured nets of the last fixes, are routed
+  globally again in a session of their own, with the capacities of the wires
+  that are left (``flow/eco_regroute.tcl``), so that their own old wires no
+  longer block their tracks.
+- The detailed route is held: every other routed net is made special, with
+  its wire as special boxes and vias, and its guides, tracks and the stored
+  pin access points are cleared (``scripts/hold_nets.py``). The router lays
+  only the nets without wires, and their wires are copied back into the
+  round's database (``scripts/splice_nets.py``).
+- The router cannot move a held wire, so a marker between a held net and a
+  routed one stays. The held route stops after 12 rounds, and the held nets
+  left in markers lose their wires and are routed in a second attempt. In
+  R21's repair round on R17's route, 4 markers were left after the first
+  attempt. A data net and a clock leaf net
+  (``u_table/u_way1/u_wide_gate/u_icg_leaf_2_clk``) were routed again, and the
+  second attempt ended with none.
+
+The ECO's rounds run the same phases through ``flow/eco_drive.tcl``, with one
+change to the attempts. The engine's own drive starts each attempt again from
+the edited database, which serves the frozen build's rounds of 68 and 17
+nets. The ECO's first round routes 1,846 nets, and the first try of R21 was
+too slow that way: 44 markers were left after 12 router rounds, which took
+45 minutes and 38 GB. The 37 held nets in them were reopened, and the second
+attempt again began at 3,798 violations. In the ECO, an attempt's wires that
+are in no marker are copied into the next attempt's database. The next
+attempt then routes only the nets that were in a marker, held or not. Each
+attempt stops after 6 router rounds. An attempt that would reopen the same
+nets as the one before it also reopens the routed nets within 0.4 um of its
+markers (``scripts/marker_neighbours.py``). Markers left after 6 attempts get
+one route that holds nothing. In R21's ECO round on the new frozen build, the
+markers that stayed lay on M3 at the top edge of the frame store SRAM
+``g_buffer[1]`` and beside a VDD strap, against fixed shapes that no reopened
+net frees. A keep-out on M3 along that edge is the cure still to be tried.
+
+On R17's route, that round changed no wire of a net it did not touch, where
+the old engine changed 799 (``make round-wires``). The last fixes changed
+none, where the old engine changed 26 (``make fix-wires``). The two rounds
+took 24 and 8 minutes, where they took 33 and 29. The held route is first
+tried in R20 (``flow/trials/held_route``).
 
 Clocks and modes
 ----------------

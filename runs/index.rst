@@ -235,16 +235,28 @@ overflow and DRC are only measured once a tree or routing exists.
      - as R17
      - :doc:`r20_clean_and_checks`
 
+   * - R21
+     - e84dc0d, 62cede0 (on R17's detailed route)
+     - the repair engine with a held detailed route: frozen build rebuilt from the route (SIGNOFF PASS, release run PASS, no untouched wire changed), late-kit ECO rebuilt on it
+     - +1.0 (frozen)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 19,352 with macros (59.3%)
+     - :doc:`r21_held_route`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
-layout of R13 (kept by R15 and R17) with each module in a colour of its own
+layout of R13 (kept by R15, R17 and R21) with each module in a colour of its own
 (written by ``flow/report.tcl`` on the closing run's placed database),
 ``r20_parser_boxes.png`` the placed layout of R20's register-box trial in
-the same colours, ``final.png`` the routed layout of R17 (power nets hidden; ``6_final.png`` of
-``flow/final.tcl``, scaled to 1,000 pixels), ``r09_worst_paths.txt``,
+the same colours, ``final.png`` the routed layout of R21's frozen build
+(power nets hidden; ``6_final.png`` of ``flow/final.tcl``, scaled to 1,000
+pixels with ImageMagick's ``convert``), ``r09_worst_paths.txt``,
 ``r11_worst_paths.txt``, ``r13_worst_paths.txt``, ``r15_worst_paths.txt``,
-``r17_worst_paths.txt`` and ``r19_worst_paths.txt``
+``r17_worst_paths.txt``, ``r19_worst_paths.txt`` and ``r21_worst_paths.txt``
 the worst setup and hold paths of those sign-off runs, and ``signoff.csv`` the
-figures that ``signoff run --record`` wrote (the ``dse`` rows in R17, the
+figures that ``signoff run --record`` wrote (the ``dse`` rows in R21, the
 ``dse_eco`` rows in R19). ``r12_eco_changes.rst``, ``r16_eco_changes.rst``,
 ``r18_eco_changes.rst`` and ``r19_eco_changes.rst`` are the ECO change reports
 that ``scripts/eco_report.py`` wrote in those runs.

@@ -12,23 +12,30 @@ taken through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
 ![routed layout](runs/final.png)
 
-**The frozen build gives SIGNOFF PASS, but it misses two of the project's own
-targets (clock insertion and skew, and the parser's register span), so it is
-not signed off against all its targets. The late-kit ECO build (R19) meets
-every timing, slew, IR and layout bar under the raised capacitance, but its
-sign-off is OPEN on two items that the `signoff` command cannot judge on this
-design. Release 1.0 is not reached.**
+**The frozen build (R21) gives SIGNOFF PASS, but it misses two of the
+project's own targets (clock insertion and skew, and the parser's register
+span), so it is not signed off against all its targets. The late-kit ECO
+build on record (R19) was made on R17's frozen database, before R21's. It
+meets every timing, slew, IR and layout bar under the raised capacitance, but
+its sign-off is OPEN on two items that the `signoff` command cannot judge on
+this design. The ECO has not yet been rebuilt on R21's frozen database, so
+no ECO build matches the frozen build that `make` now gives. Release 1.0 is
+not reached.**
 
-The frozen block's closing runs R15 and R17 rebuilt it from the global route
-on, on R13's synthesis, placement and clock tree, whose inputs have not changed
-since (R15 at 9be68d8 and ba7b39d, R17 at 569da03 for its last stage). The
-result is a routed GDS on the fixed 235.008 x 146.88 um outline with no router
-marker. `signoff run signoff/dse.toml` gives SIGNOFF PASS with 28 checks
-passed, setup +6.7 ps at SS and hold +4.9 ps at FF, and the release run
-(`--release`, repeated at c9a54dd) gives SIGNOFF PASS with 29 checks passed.
-`make signoff` from a clean checkout of 9048c47 (R20) rebuilt the frozen block
-to GDS in 2 h 33 min on 8 threads, byte for byte R17's netlist, and its
-sign-off and release runs gave SIGNOFF PASS with 29 checks passed.
+The frozen block's closing run R21 rebuilt it from R17's detailed route (on
+R13's synthesis, placement and clock tree, whose inputs have not changed),
+with the repair engine that now keeps every wire its edits do
+not make wrong (a held detailed route, `doc/plan.rst`, Routing the ECO's
+changed nets). The result is a routed GDS on the fixed 235.008 x 146.88 um
+outline with no router marker. `make signoff SIGNOFF_ARGS=--record` at
+e84dc0d gives SIGNOFF PASS for `dse` with 28 checks passed, setup +1.0 ps at
+SS and hold +5.0 ps at FF, and a release run beside it (`--release`, its own
+`--out`) gives SIGNOFF PASS with 29 checks passed. The repair round and the
+last fixes change no wire of a net they did not touch (`make round-wires` and
+`make fix-wires` pass, from 799 and 26 untouched nets in R15 and R17). Before
+R21, R17's build of the same block (setup +6.7 ps) was rebuilt by `make
+signoff` from a clean checkout of 9048c47 (R20), byte for byte, in 2 h 33
+min on 8 threads; R21's build has not been rebuilt from a clean checkout.
 
 The late-kit ECO on R17's database (R18, R19) replaced all 263 banned cells
 and then ran the repair engine on its own routed result until the paths
@@ -43,8 +50,16 @@ cannot pair 19 registers of the RTL with the ECO netlist, although the ECO
 changed no register and sign-off's `equiv` check proves that netlist equal to
 the synthesised one, so the project's netlist match against the frozen build
 stands in (`make eco-netlist-match`). Sign-off measures no `banned_cells`
-figure, so `make eco-banned` stands in. Figures come from the runs the table
-names, on 8 threads.
+figure, so `make eco-banned` stands in.
+
+In R21 the ECO's first round on the new frozen database (1,846 nets to route
+again) ran its held route through six attempts. Two markers stayed: one on M3
+at the top edge of the frame store SRAM `g_buffer[1]`, the other beside a VDD
+strap. Markers were still left after the sixth attempt, so the round fell
+back to a route that holds nothing. That route was still running when this
+README was written, and the ECO's later rounds and sign-off have not been
+run on R21's frozen build. Figures come from the runs the table names, on 8
+threads.
 
 ### Closed
 
@@ -70,33 +85,44 @@ names, on 8 threads.
   stands where both narrow SRAM stacks are crossed by two M5 strap pairs, and
   the pdn stage stops if any SRAM has fewer (`make check-straps-fails`).
 - The gap between the stacked narrow SRAMs: routing and DRC pass with no
-  marker (R11, R13, R15, R17).
+  marker (R11, R13, R15, R17, R21).
 - Setup and hold of the frozen build at SS, TT and FF in `func` and `shift`
-  (R17): setup +6.7 ps at SS, hold +4.9 ps at FF. R13 ended at -41.0 ps on 14
-  endpoints and R15 at -17.9 ps on 5. Setup repair with twenty passes at
-  global route and useful skew took R15 there; R17's last-fixes stage took
-  16 hold buffers off the D pins of paths below 20 ps where hold slack covered
-  them, and padded one gate copy's clock.
+  (R21): setup +1.0 ps at SS, hold +5.0 ps at FF. R13 ended at -41.0 ps on 14
+  endpoints, R15 at -17.9 ps on 5 and R17 at +6.7 ps. In R21 the repair round
+  took setup from -140.5 to -27.1 ps, the last fixes to -2.4 ps (9 hold
+  buffers taken off the D pins of paths below 20 ps), and the new
+  threshold-swap stage to +1.0 ps, with one driver swapped for a pin 0.4 ps
+  over the slew limit.
 - Setup, hold, slew and capacitance of the late-kit ECO build at SS, TT and FF
   in `func` and `shift` (R19): setup +0.5 ps at SS, hold +5.0 ps at FF, no
   pin over the slew limit, with 2.69% of the frozen cells changed. Four rounds
   of the repair engine on the ECO's routed result took it there from -116.4
   ps: the detoured nets routed again on their own, threshold swaps, pads,
   sizing, hold buffers, and buffers ahead of the far loads of long nets.
-- Slew and capacitance at every corner and mode (R15, R17: no pin over 320
+- Slew and capacitance at every corner and mode (R15, R17, R21: no pin over 320
   ps, from 80 in R13). The global-route stage repairs slew again after its
   last incremental routes, which had lengthened nets round the table row.
-- Sign-off's clocks check: port registers within 39.0 ps of the mean arrival
-  (R17).
+- Sign-off's clocks check: port registers within 38.4 ps of the mean arrival
+  (R21).
 - Clock gates copied at placement so that no gate's registers span more than
   60 um (59.9 um in R13, from 208.7 um in R09).
 - The flow from synthesis to GDS as keyed `make` stages, with setup repair and
   useful skew (pad buffers ahead of early capture groups) at global route, the
-  repair round after routing (threshold swaps alone for setup, which in R15
-  took setup from -140.5 to -17.9 ps and slew from 17 pins to none) and the
-  last-fixes stage on its routed result (R17: -17.9 to +6.7 ps, 24 nets
-  rerouted, no figure worse), the kit update script, the late-kit ECO stage
-  with banned-cell replacement, and `make views` for both builds.
+  repair round after routing (threshold swaps alone for setup), the
+  last-fixes stage on its routed result and a last threshold-swap stage that
+  routes nothing, the kit update script, the late-kit ECO stage with
+  banned-cell replacement, and `make views` for both builds.
+- The repair round and the last fixes keep every wire that their edits did
+  not make wrong (R21): the nets of threshold swaps get their input wires
+  back, the touched nets are routed globally without their old wires, and
+  the detailed route holds every other net as special wiring. `make
+  round-wires` passes (70 nets rerouted, 0 untouched wires changed, from 799
+  in R15) and `make fix-wires` passes (17 rerouted, 0 untouched, from 26 in
+  R17). Neither round worsened any figure. Two of the 70 nets in the round
+  were not touched by its edits: `net14329` and the clock leaf net
+  `u_table/u_way1/u_wide_gate/u_icg_leaf_2_clk`. They lay in the first
+  attempt's 4 markers, so they were routed again and are counted as
+  rerouted.
 - The project's own checks: four-state reset check, scan shift through all
   nine chains of the placed and final netlists, the plan check on the placed
   and final databases, the SRAM strap check, the clock insertion and skew
@@ -107,23 +133,14 @@ names, on 8 threads.
 
 ### Open
 
-- Clock tree (own check): insertion 396.2 ps at SS against 350, and skew 96.8,
-  90.0 and 87.9 ps at SS, TT and FF against 80 (R17, the tree of R13). Three
-  trees built differently missed the insertion limit: R09 (381.0 ps), R11
-  (365.4 ps and 69.4 ps, the best) and R13. The latest sink is
+- Clock tree (own check): insertion 399.4 ps at SS against 350, and skew 97.4,
+  90.4 and 88.3 ps at SS, TT and FF against 80 (R21, the tree of R13; R17's
+  round, whose route also moved 32 clock nets, read 396.2 ps). Three trees
+  built differently missed the insertion limit: R09 (381.0 ps), R11 (365.4
+  ps and 69.4 ps, the best) and R13. The latest sink is
   `u_lookup/stash_addr_q[27]`. Sign-off's own clocks check passes. The tree
   of R20's register-box trial reads 391.9 ps and 75.9 ps on its placement
   estimate, against 407.9 ps and 71.5 ps for R13's.
-- The repair round reroutes the nets it touched, but the router also changed
-  the wires of 799 nets it did not touch, 32 of them clock nets (`make
-  round-wires` fails, R15; 976 in R13), and the last-fixes stage those of 26
-  (13 clock nets; `make fix-wires` fails, R17). The round's hold at FF ended
-  0.2 ps lower than before it (+2.8 from +3.0 ps), so it also misses its bar
-  of no figure worse anywhere; the last-fixes stage worsened no figure. A
-  detailed route with every untouched net held as special wiring
-  (`flow/trials/held_route`, R20) routed the last fixes' 24 nets again with
-  no marker and no untouched wire changed, in 3 minutes instead of 19, but it
-  is not in the flow, and its result was not timed.
 - The parser's register groups spread up to 142.2 um against the 64 um that
   the plan derives (`make check-parser-span` fails). Register boxes held
   through placement pass the check at placement (R20,
@@ -148,26 +165,34 @@ names, on 8 threads.
   and fails on a copy with one gate changed (`make eco-netlist-match-fails`).
   It is combinational, so the RTL match of the ECO build rests on the frozen
   build's `rtl` pass.
-- The ECO's rounds also change wires they did not touch: 946 untouched nets
-  in the ECO round, 1,382 in the last fixes, 245 in the closing round, 149 in
-  the second last fixes, 16 in the last round and 18 in the slew round (`make
-  eco-round-wires`, `eco-fix-wires`, `eco-close-wires`, `eco-refix-wires`,
-  `eco-last-wires` and `eco-slew-wires` fail, R19 and R20).
+- R19's ECO rounds, run by the engine as it was before R21, also changed
+  wires they did not touch: 946 untouched nets in the ECO round, 1,382 in the
+  last fixes, 245 in the closing round, 149 in the second last fixes, 16 in
+  the last round and 18 in the slew round (`make eco-round-wires`,
+  `eco-fix-wires`, `eco-close-wires`, `eco-refix-wires`, `eco-last-wires` and
+  `eco-slew-wires` fail on R19's build). The ECO's rounds now hold those
+  wires (`flow/eco_drive.tcl`), but no ECO round has yet finished that way.
+- The ECO is not rebuilt on R21's frozen build. Its first round there left
+  markers at the top edge of the frame store SRAM `g_buffer[1]` on M3 and
+  beside a VDD strap through six held attempts, and its fallback route that
+  holds nothing had not finished when this README was written. The ECO's
+  figures, change report and sign-off runs in this README are R19's, on
+  R17's frozen database, which `make` no longer builds.
 - The banned-cell goal of the ECO build stays open in every sign-off run,
   since sign-off measures no `banned_cells` figure (a `tool:` row in
   `signoff/pending`); `scripts/banned_cells.py` stands in (`make eco-banned`,
   and `make eco-banned-fails` on the frozen build, which fails as it must).
 - Release runs: the frozen build's gives SIGNOFF PASS with 29 checks passed
-  (R19 at c9a54dd, and R20 in the clean checkout of 9048c47). The ECO
-  build's gives SIGNOFF FAIL with 28 passed (R20 at ad00ab9), failing `rtl`
-  and the banned-cell goal, the two `tool:` rows, which a release run may not
-  leave open.
+  (R19 at c9a54dd, R20 in the clean checkout of 9048c47, and R21's build at
+  62cede0). The ECO build's gives SIGNOFF FAIL with 28 passed (R20 at ad00ab9,
+  on R19's build), failing `rtl` and the banned-cell goal, the two `tool:`
+  rows, which a release run may not leave open.
 - `make signoff` from a clean checkout (R20, 9048c47) covered the frozen
-  build only. Its ECO half was stopped by hand, since the ECO's stages take
-  about four hours more and the whole run about seven and a half, which is
-  longer than one working session. No clean checkout has built the ECO build
-  whole; R19's ECO database was built by `make` stage by stage in one clone.
-
+  build only. Its ECO half was stopped by hand, since the ECO's stages then
+  took about four hours more and the whole run about seven and a half, which
+  is longer than one working session. No clean checkout has built the ECO
+  build whole, and none has built R21's frozen build; R21's was built by
+  `make` in one clone from a copy of R17's build up to its detailed route.
 ### Known weaknesses
 
 - Mutants 5 and 98 survive (numbered 28 and 99 before the RTL change of R13,
@@ -189,19 +214,19 @@ names, on 8 threads.
   estimates every net that way again; repairs on a routed database therefore
   run on the extraction alone, and the nets they change are timed without
   wires until the round's final extraction.
-- The frozen build has +6.7 ps of setup at SS, where the plan asks for the
-  35 ps that the updated kit's capacitance costs it (R18 before its edits:
-  -28.5 ps).
-- The repair engine's incremental global route counts the old wires of the
-  nets it routes again, since they are destroyed only after the edits: on
-  R15's database that lengthened the banned cells' rerouted nets by 15% in
-  all and sent long ones off M6 (`doc/plan.rst`, Routing the ECO's changed
-  nets). The ECO's later rounds route the detoured nets again on their own
-  (R18: 22 nets, -116.4 to -44.2 ps with the other fixes), but each round's
-  own route still costs it part of its estimate (R18's closing round: +7.2
-  ps judged, -29.5 ps routed). The frozen build's repair round and last
-  fixes share the weakness and were not rebuilt with a cure, which would
-  change the signed-off database.
+- The frozen build has +1.0 ps of setup at SS (R21), where the plan asks for
+  the 35 ps that the updated kit's capacitance costs it (R18 before its
+  edits, on R17's build: -28.5 ps). The held route keeps the old wires
+  round the touched nets, and the repair round ended 9.2 ps lower than
+  R17's, whose route moved 799 other nets. A sizing round on the last fixes'
+  result read +20.4 ps on its edits and -5.6 ps once routed, and the engine
+  refused it.
+- The held route cannot move a held wire, so a marker between a held net and
+  a routed one needs another attempt with the held net reopened. In R21 the
+  frozen build's repair round needed two attempts (9 and 7 minutes) and
+  rerouted a clock leaf net that way. Each attempt of the frozen build's
+  rounds routes all the touched nets again. The ECO's rounds keep each
+  attempt's clean wires (`flow/eco_drive.tcl`).
 - The ECO's slew round places its buffer halfway between a net's driver and
   the centre of its failing loads, by rule, and the threshold-swap stage
   swaps whole worst paths to SLVT, with a hold check at FF only.
@@ -213,36 +238,38 @@ names, on 8 threads.
 
 ## Targets and measured results
 
-| target | limit | frozen build (R17, 569da03, on R15's route) | ECO build (R19, on R17's final database, c9a54dd) | state |
+| target | limit | frozen build (R21, e84dc0d, on R17's detailed route) | ECO build (R19, on R17's final database, c9a54dd; not rebuilt on R21's) | state |
 |---|---|---|---|---|
-| core clock `clk` | 1.0 GHz at SS with OCV, 30 ps setup and 8 ps hold uncertainty | setup +6.7 ps at SS, +123.8 at TT, +170.7 at FF; hold +22.5 ps at SS, +12.3 at TT, +4.9 at FF | setup +0.5 ps at SS, +108.3 at TT, +156.8 at FF; hold +18.6 ps at SS, +11.3 at TT, +5.0 at FF | met |
+| core clock `clk` | 1.0 GHz at SS with OCV, 30 ps setup and 8 ps hold uncertainty | setup +1.0 ps at SS, +123.7 at TT, +171.5 at FF; hold +23.2 ps at SS, +12.2 at TT, +5.0 at FF | setup +0.5 ps at SS, +108.3 at TT, +156.8 at FF; hold +18.6 ps at SS, +11.3 at TT, +5.0 at FF | met |
 | ring clock `ring_clk` | 200 MHz, 150 ps setup uncertainty | met at every corner | met at every corner | met |
-| ports (frame in 400 ps, frame out 450 ps, source guard 550 ps, ring 2.5 ns) | met at every corner | worst output setup +97.6 ps at SS (`scan_out[2]`), worst output hold +41.1 ps at FF | met at every corner (sign-off's slack check, every port budget) | met |
-| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; shift setup +110.2 ps at SS | both timed at SS, TT and FF; shift setup +137.2 ps at SS | met |
-| clock insertion (own check) | at most 350 ps | 396.2 ps at SS, 329.6 at TT, 297.0 at FF (extracted) | 411.4 ps at SS, 342.1 at TT, 308.8 at FF (updated rules) | open |
-| clock skew (own check) | at most 80 ps | 96.8 ps at SS, 90.0 at TT, 87.9 at FF | 105.5 ps at SS, 97.3 at TT, 95.2 at FF | open |
-| port registers near the mean arrival | within 50 ps | 39.0 ps | met (sign-off's clocks check) | met |
+| ports (frame in 400 ps, frame out 450 ps, source guard 550 ps, ring 2.5 ns) | met at every corner | met at every corner (sign-off's slack check, every port budget) | met at every corner (sign-off's slack check, every port budget) | met |
+| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; shift setup +110.1 ps at SS | both timed at SS, TT and FF; shift setup +137.2 ps at SS | met |
+| clock insertion (own check) | at most 350 ps | 399.4 ps at SS, 332.0 at TT, 299.1 at FF (extracted) | 411.4 ps at SS, 342.1 at TT, 308.8 at FF (updated rules) | open |
+| clock skew (own check) | at most 80 ps | 97.4 ps at SS, 90.4 at TT, 88.3 at FF | 105.5 ps at SS, 97.3 at TT, 95.2 at FF | open |
+| port registers near the mean arrival | within 50 ps | 38.4 ps | met (sign-off's clocks check) | met |
 | slew and capacitance | Liberty's limits | no pin over at any corner | no pin over at any corner | met |
 | routing and DRC | no marker | 0 router markers, DRC clean | 0 router markers, DRC clean | met |
 | LVS, equivalence, RTL match | pass | pass | LVS and equivalence pass; RTL match open (`tool:`, register pairing), own netlist match against the frozen build passes | open |
-| static IR drop | at most 2% per rail | 1.91% (13.4 mV) on VDD, 1.90% on VSS | passes (sign-off's ir check, at most 2%) | met |
+| static IR drop | at most 2% per rail | 1.91% (13.4 mV) on the worse rail | passes (sign-off's ir check, at most 2%) | met |
 | outline | die 1.6:1, 52% at the start | die 235.008 x 146.88 um (34,518 um2), core 230.688 x 142.56 um, 52.3% at the start, 59.3% final | same outline (sign-off's frozen check) | met |
 | lookup latency and throughput | at most 6 cycles, at least 875 per 1,000 | 6 cycles, 969 per 1,000 | same RTL | met |
-| SLVT share | at most 32% of cells | 17.9% of 67,155 cells (plan check on the final database) | 19.1% of 67,689 cells | met |
-| cells | about 50,000 | 53,850 at synthesis, 67,155 placed | 67,689 placed (frozen 67,155 + 797 - 263) | |
+| SLVT share | at most 32% of cells | 18.0% of 67,162 cells (plan check on the final database) | 19.1% of 67,689 cells | met |
+| cells | about 50,000 | 53,850 at synthesis, 67,162 placed | 67,689 placed (frozen 67,155 + 797 - 263) | |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, supply pins on M9 | same | met |
 | power | (figure only) | 94.2 mW on the workload run (76.3 mW in the SRAMs, 6.9 mW clock) | 94.7 mW | |
 | ECO: banned cells | none | 263 in the frozen build (15 masters) | none (`scripts/banned_cells.py`, every Vt; sign-off measures no such figure) | met, not judged by sign-off |
 | ECO: changed instances | at most 10% | | 1,807 of 67,155, 2.69% (`scripts/eco_report.py`); 2.69% by sign-off's `eco_changed_percent` goal | met |
 
-The sign-off runs behind the table, both from the project root with `build`
-pointing at R17's build, where R18's and R19's ECO lies: for the frozen build
-`signoff run signoff/dse.toml -j 5 --record` at 569da03 (SIGNOFF PASS, 28
-checks passed) and `--release` at c9a54dd (SIGNOFF PASS, 29 passed); for the
-ECO build `signoff run signoff/dse_eco.toml -j 6 --record` at c9a54dd
-(SIGNOFF FAIL, 27 checks passed; failed rtl, open goals), and plain again at
-5f84b9c in R20 (SIGNOFF OPEN, 28 passed; open rtl and goals, both `tool:`
-rows). The own clock checks are `make clock-check` and `make eco-clock-check`.
+The sign-off runs behind the table, all from the project root: for the
+frozen build `signoff run signoff/dse.toml -j 6 --record`, run by `make
+signoff SIGNOFF_ARGS=--record` at e84dc0d in R21 (SIGNOFF PASS, 28 checks
+passed), and `--release -j 4` with its own `--out` at 62cede0 (SIGNOFF PASS,
+29 passed); for the ECO build, with `build` pointing at R17's build, where
+R18's and R19's ECO lies, `signoff run signoff/dse_eco.toml -j 6 --record` at
+c9a54dd (SIGNOFF FAIL, 27 checks passed; failed rtl, open goals), and plain
+again at 5f84b9c in R20 (SIGNOFF OPEN, 28 passed; open rtl and goals, both
+`tool:` rows). The own clock checks are `make clock-check` and `make
+eco-clock-check`.
 
 ## Layout of the repository
 
@@ -255,7 +282,7 @@ rows). The own clock checks are `make clock-check` and `make eco-clock-check`.
 | `model/` | Murphi models of the binding-table protocol (`make model`) |
 | `constraints/` | the SDC, by mode (`func`, `shift`, and the flow's own reading) |
 | `flow/` | ORFS synthesis settings, the Tcl stages from floorplan to GDS, the repair round, the late-kit ECO and the hand-off views; `flow/trials/` holds placement trials that are not in the flow |
-| `scripts/` | the project's own checks (floorplan and scan plan, four-state reset, scan shift, clock insertion and skew, banned cells, routed wires kept by a repair round, the ECO netlist against the frozen one), the kit update, the ECO change report, the ECO's list of detoured nets and the stage keys |
+| `scripts/` | the project's own checks (floorplan and scan plan, four-state reset, scan shift, clock insertion and skew, banned cells, routed wires kept by a repair round, the ECO netlist against the frozen one), the kit update, the ECO change report, the ECO's list of detoured nets, the held route's steps (holding routed nets as special wiring, copying wires between databases, the nets beside a marker) and the stage keys |
 | `signoff/` | sign-off configurations of the frozen (`dse.toml`) and ECO (`dse_eco.toml`) builds, the specification's limits and the open items |
 | `doc/` | the interface specification, the plan, the review table, integration notes, the protocol model |
 | `runs/` | the runs table, run records, the layout picture and report excerpts |
@@ -273,31 +300,33 @@ model` also needs Debian's `rumur`, which it installs. No other package is fetch
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement with its checks, `signoff run --early` on the placed database, the plan check and its two bad cases, the SRAM strap check's bad case, the four-state reset check and the scan shift simulation |
 | `make synth`, `make floorplan`, `make place` | the front end, each stage keyed on the content of its inputs |
-| `make cts`, `make route`, `make final` | the back end: clock tree, global and detailed routing, the repair round with fill, the last fixes, final views and GDS |
+| `make cts`, `make route`, `make final` | the back end: clock tree, global and detailed routing, the repair round with fill, the last fixes, the last threshold swaps, final views and GDS |
 | `make kit` | the updated kit under `build/kit` (banned cells, raised M2 to M7 capacitance) |
 | `make eco-kit` | the late-kit ECO from the frozen final database into `build/dse_eco`: the ECO round, the last fixes, the closing round, a second pass of both, the slew round and the threshold swaps, then final views and GDS |
 | `make views` | the hand-off views of both builds (`make views-one VIEWS_BUILD=...` for one) |
 | `make signoff` | both builds, then both sign-off runs and the project's own checks on each (outside CI) |
 | `make model` | the protocol models (outside CI) |
 
-`make signoff` builds the frozen block from a clean checkout to GDS (1 h 49 min
-on 8 threads in R13; in R15 and R17 the global route took 16 minutes, the
-detailed route 33, the repair round 25 and the last fixes 27), then runs the
-frozen sign-off beside the ECO build, then the ECO's sign-off, the clock
+`make signoff` builds the frozen block from a clean checkout to GDS (2 h 33
+min on 8 threads in R20, with the engine as it was then; in R21 the repair
+round took 24 minutes, the last fixes 8 and the threshold swaps 2), then runs
+the frozen sign-off beside the ECO build, then the ECO's sign-off, the clock
 insertion and skew check with each build's extraction, the plan check, the
 comparison of routed wires before and after each repair round, the scan shift
 through every chain with its bad case, the four-state reset check with its bad
 case, the banned-cell check on the ECO build and its failing run on the frozen
 build, the netlist match of the ECO build against the frozen one with its bad
 case, and the ECO change report. It prints a count of passed and failed
-steps. The ECO build takes its round (47 minutes in R18, most of it detailed
-routing), four more rounds on its routed result of 29 to 35 minutes each, and
-the threshold-swap stage of a minute. R13 is such a run from a clean checkout
-at 9c25f81. R15 to R17 were built by `make` in a clone whose build folder
-began as a copy of R13's, so they rebuilt only the stages from the global
-route on, and R18 and R19 by `make` on R17's build in the same clone, stage by
-stage as the ECO's rounds were written (the commits are in their records). The
-detailed route takes 24 GB of the machine's 47 and each sign-off run up to 9
-GB, so no more than one sign-off should run beside a detailed route, and never
-two detailed routes at once (the clean run's was killed so).
+steps. The ECO's first round took 47 minutes in R18 and its four later
+rounds 29 to 35 minutes each. In R21 its first round on the new frozen build
+ran six held attempts in 42 minutes before falling back to a route that holds
+nothing. R13 is such a run from a clean checkout at 9c25f81, and R20 one of
+the frozen half. R15 to R17 and R21 were built by `make` in a clone whose
+build folder began as a copy of an earlier build, so they rebuilt only the
+stages that changed; R18 and R19 by `make` on R17's build, stage by stage as
+the ECO's rounds were written (the commits are in their records). A detailed
+route that holds nothing takes 24 GB of the machine's 47, the ECO round's
+held route 38 GB at 12 router rounds, and each sign-off run up to 9 GB, so no
+more than one sign-off should run beside a detailed route, and never two
+detailed routes at once (the clean run's was killed so).
 `build/` is scratch, and a fresh checkout starts it empty.
