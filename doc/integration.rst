@@ -9,8 +9,8 @@ everything below is seen at its pins. Behaviour at the ports and the register
 map are specified in *Interface of the DHCP snooping engine*, and the sizes
 quoted here come from the *Design plan of the DHCP snooping engine*. The
 figures come from the routed and extracted block of the signed-off frozen
-build R17, and the late-kit ECO's from R19, built on R17's final database
-(see the runs table). The macro timing
+build R21, and the late-kit ECO's from R19, built on R17's final database
+before R21 (see the runs table); the ECO has not been rebuilt on R21's. The macro timing
 and power rest on the kit's typical-only fakeram views with a doubled derate,
 so every figure that touches an SRAM is an estimate.
 
@@ -35,7 +35,7 @@ Clocks
 
 - The block builds its own ``clk`` tree from the corner pin. The spine tap
   must therefore sit at that corner. Insertion delay and skew of the
-  extracted frozen build (R17, ``scripts/clock_check.tcl``), slowest
+  extracted frozen build (R21, ``scripts/clock_check.tcl``), slowest
   register or SRAM pin:
 
   .. list-table::
@@ -45,19 +45,19 @@ Clocks
        - Insertion (ps)
        - Skew (ps)
      * - SS
-       - 396.2
-       - 96.8
+       - 399.4
+       - 97.4
      * - TT
-       - 329.6
-       - 90.0
+       - 332.0
+       - 90.4
      * - FF
-       - 297.0
-       - 87.9
+       - 299.1
+       - 88.3
 
   The specification's limit is 350 ps of insertion and 80 ps of skew, so the
-  insertion at SS is 46.2 ps over and the skew over at every corner. The
-  Liberty views give the tree from the clock pin as 262.9 to 368.4 ps at SS,
-  212.2 to 307.9 ps at TT and 186.1 to 278.3 ps at FF (rise, R17). The Liberty views carry the tree as
+  insertion at SS is 49.4 ps over and the skew over at every corner. The
+  Liberty views give the tree from the clock pin as 265.5 to 371.5 ps at SS,
+  214.2 to 310.2 ps at TT and 187.9 to 280.4 ps at FF (rise, R21). The Liberty views carry the tree as
   ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
 - Port delays are measured from the mean clock arrival at the block's
   registers, not from the pin. The Liberty view carries the tree's insertion
@@ -233,32 +233,34 @@ the database it came from when it is written.
      - the block's constraints for each mode. The port budgets count from a
        register clock pin at the mean clock arrival, so they apply to the
        netlist with its SPEF. With the Liberty view, count them from the clock
-       pin plus the mean arrival (R17: ``clk`` 306.1, 246.0 and 215.3 ps at
+       pin plus the mean arrival (R21: ``clk`` 308.8, 248.1 and 217.1 ps at
        SS, TT and FF in ``func``, with the port driver)
 
-The views of the frozen build (R17, ``make views-one`` in its clone) pass their
-checks: the abstract is 235.008 x 146.88 um, each SPEF holds 68,658 nets, and
-the worst ``clk`` clock-to-output of the Liberty views is 586.2, 457.1 and
-388.2 ps at SS, TT and FF (``ring_clk`` 244.6, 178.2 and 141.7 ps). The views
+The views of the frozen build (R21, ``make views-one`` in its clone at
+62cede0) pass their checks: the abstract is 235.008 x 146.88 um with 882
+pins, the netlist holds 67,172 instances, each SPEF holds 68,665 nets, and
+the worst ``clk`` clock-to-output of the Liberty views is 588.9, 460.6 and
+391.3 ps at SS, TT and FF (``ring_clk`` 244.7, 178.4 and 141.9 ps). The views
 of the ECO build (R19, ``make views-one VIEWS_BUILD=build/dse_eco`` with the
 updated kit's platform and rules) pass theirs too: the same 235.008 x 146.88
 um abstract with 882 pins, 67,699 instances in the netlist, and 397
 ``clk`` and 34 ``ring_clk`` clock-to-output arcs at each corner. Its clock
 insertion at SS is 411.4 ps at the latest register (own check, updated
-rules), 15.2 ps above the frozen build's.
+rules), 15.2 ps above that of R17's frozen build, on which it was built.
 
 Instances per BNG
 -----------------
 
 - 32 instances, each 235.008 x 146.88 um (0.0345 mm2) including a 2.16 um
   margin around the core, or about 1.10 mm2 in all.
-- 94.2 mW each on the testbench's workload run at TT (R17 sign-off), of which
+- 94.2 mW each on the testbench's workload run at TT (R21 sign-off), of which
   76.3 mW is in the SRAMs, a figure that rests on their typical-only views,
   and 6.9 mW in the clock tree; about 3.0 W for all 32.
 - Each instance needs its own ``clk`` spine tap at its southwest corner. A
   mirrored placement moves that corner, and the tap must follow it.
 - The 2% static IR-drop limit is the block's own, measured from its M9 supply
-  pins: 1.91% (13.4 mV) on VDD and 1.90% (13.3 mV) on VSS in R17, at standard
+  pins: 1.91% (13.4 mV) on the worse rail in R21 (R17: 1.91% on VDD and
+  1.90% on VSS), at standard
   cells beside the table row. The drop in the chip's grid down to those pins adds to it and
   must be budgeted at the chip level.
 - M8 and M9 inside the outline carry the block's supply only, and M1 to M7
