@@ -111,7 +111,8 @@ threads.
   repair round after routing (threshold swaps alone for setup), the
   last-fixes stage on its routed result and a last threshold-swap stage that
   routes nothing, the kit update script, the late-kit ECO stage with
-  banned-cell replacement, and `make views` for both builds.
+  banned-cell replacement, and `make views` for both builds (all view checks
+  pass on R21's frozen build, and on R19's ECO build).
 - The repair round and the last fixes keep every wire that their edits did
   not make wrong (R21): the nets of threshold swaps get their input wires
   back, the touched nets are routed globally without their old wires, and
