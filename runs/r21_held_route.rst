@@ -184,12 +184,38 @@ attempt's wires outside markers (62cede0). The second try went:
 In a trial on the same database outside the flow, the two stuck nets alone
 with 24 router rounds still ended with both markers. With the 51 neighbours
 reopened, they ended with 1, against the same SRAM on another net. Markers
-left after the sixth attempt get one route that holds nothing, as the engine
-routed before R21. That route was still running when this record was
-written, and the ECO's later rounds, its sign-off and its own steps have
-not been run on R21's frozen build. The ECO build that the README's figures
-describe is therefore still R19's, made by the old engine on R17's frozen
-database.
+were still left after the sixth attempt (6 markers, 4 nets), so the round
+fell back to one route that holds nothing. That route took 32 min 9 s and
+ended with no marker, and the round's figures came out worse than its
+input. The engine refused the round, and ``make`` kept it, as it does for
+the ECO's rounds:
+
+::
+
+  eco: before slow   setup   -38.1 ps tns   -431.2 ps   49 ends  hold    20.3 ps ...  slew   10
+  eco: before fast   setup   157.6 ps tns      0.0 ps    0 ends  hold     1.8 ps ...  slew    2
+  eco: after  slow   setup  -170.2 ps tns  -7086.4 ps   89 ends  hold    10.6 ps ...  slew   73
+  eco: after  fast   setup   150.5 ps tns      0.0 ps    0 ends  hold    -3.9 ps ...  slew   40
+  eco: 659 cells added, 97 resized (89 threshold swaps kept their wires), 0 moved, 263 removed,
+    1951 nets rerouted, 0 markers
+
+R18's ECO round, with the old engine on R17's frozen build, went from -28.5
+ps to -116.4 ps (-2,892 ps total, 60 slew pins at SS). R21's round lost 132.1
+ps where R18's lost 87.9 ps. Holding every other wire sends the 1,846
+touched nets round them. The 1,951 rerouted nets are those and 105 held nets
+reopened for markers. The last route, which holds nothing, may have moved
+other wires too; ``make eco-round-wires``, which would show them, was not
+run.
+The small rounds of the frozen build lost nothing that way. For a round of
+this size, the held route costs the ECO setup and slew that its later rounds
+must win back.
+
+The ECO's last fixes (``5_4_fix``) had started on that result when this
+record was written: 42 detoured nets routed globally again, 1,246 nets of
+threshold swaps given their wires back, and 183 nets to route again. The
+ECO's later rounds, its sign-off and its own steps have not been run on
+R21's frozen build. The ECO build that the README's figures describe is
+therefore still R19's, made by the old engine on R17's frozen database.
 
 Every marker that stayed lies on M3 along the top edge of the frame store's
 SRAM ``g_buffer[1]``, near (80.3 to 80.6, 49.0) um, or beside a VDD strap on

@@ -53,13 +53,14 @@ stands in (`make eco-netlist-match`). Sign-off measures no `banned_cells`
 figure, so `make eco-banned` stands in.
 
 In R21 the ECO's first round on the new frozen database (1,846 nets to route
-again) ran its held route through six attempts. Two markers stayed: one on M3
-at the top edge of the frame store SRAM `g_buffer[1]`, the other beside a VDD
-strap. Markers were still left after the sixth attempt, so the round fell
-back to a route that holds nothing. That route was still running when this
-README was written, and the ECO's later rounds and sign-off have not been
-run on R21's frozen build. Figures come from the runs the table names, on 8
-threads.
+again) ran its held route through six attempts. Markers stayed on M3 at the
+top edge of the frame store SRAM `g_buffer[1]` and beside a VDD strap, so the
+round fell back to a route that holds nothing, which ended with no marker.
+The round then read -170.2 ps of setup at SS and 73 slew pins, from -38.1 ps
+and 10, where R18's round with the old engine went from -28.5 to -116.4 ps.
+Holding every other wire sends a round this large round the held wires. The
+ECO's later rounds and its sign-off have not been run on R21's frozen build.
+Figures come from the runs the table names, on 8 threads.
 
 ### Closed
 
@@ -175,8 +176,10 @@ threads.
   wires (`flow/eco_drive.tcl`), but no ECO round has yet finished that way.
 - The ECO is not rebuilt on R21's frozen build. Its first round there left
   markers at the top edge of the frame store SRAM `g_buffer[1]` on M3 and
-  beside a VDD strap through six held attempts, and its fallback route that
-  holds nothing had not finished when this README was written. The ECO's
+  beside a VDD strap through six held attempts. Its fallback route, which
+  holds nothing, ended with no marker, but the round read -170.2 ps at SS
+  with 73 slew pins (R18's old-engine round: -116.4 ps, 60), and the later
+  rounds were not run. The ECO's
   figures, change report and sign-off runs in this README are R19's, on
   R17's frozen database, which `make` no longer builds.
 - The banned-cell goal of the ECO build stays open in every sign-off run,
@@ -227,7 +230,12 @@ threads.
   frozen build's repair round needed two attempts (9 and 7 minutes) and
   rerouted a clock leaf net that way. Each attempt of the frozen build's
   rounds routes all the touched nets again. The ECO's rounds keep each
-  attempt's clean wires (`flow/eco_drive.tcl`).
+  attempt's clean wires (`flow/eco_drive.tcl`). In a round as large as the
+  ECO's first (1,846 touched nets), the held wires send the touched nets on
+  detours: R21's read -170.2 ps at SS once routed, against -116.4 ps for
+  R18's with the old engine.
+- `flow/eco_drive.tcl` repeats the engine's runner of phases, since a change
+  to `flow/eco_round.tcl` would rebuild the signed-off frozen stages.
 - The ECO's slew round places its buffer halfway between a net's driver and
   the centre of its failing loads, by rule, and the threshold-swap stage
   swaps whole worst paths to SLVT, with a hold check at FF only.
@@ -321,7 +329,7 @@ case, and the ECO change report. It prints a count of passed and failed
 steps. The ECO's first round took 47 minutes in R18 and its four later
 rounds 29 to 35 minutes each. In R21 its first round on the new frozen build
 ran six held attempts in 42 minutes before falling back to a route that holds
-nothing. R13 is such a run from a clean checkout at 9c25f81, and R20 one of
+nothing (32 minutes). R13 is such a run from a clean checkout at 9c25f81, and R20 one of
 the frozen half. R15 to R17 and R21 were built by `make` in a clone whose
 build folder began as a copy of an earlier build, so they rebuilt only the
 stages that changed; R18 and R19 by `make` on R17's build, stage by stage as
