@@ -764,10 +764,10 @@ markers that stayed lay on M3 at the top edge of the frame store SRAM
 ``g_buffer[1]`` and beside a VDD strap, against fixed shapes that no reopened
 net frees. A keep-out on M3 along that edge is the cure still to be tried.
 That round then read -170.2 ps of setup at SS once routed, where R18's round
-with the old engine read -116.4 ps from a frozen build 9.6 ps better. Holding
-every other wire sends the 1,846 touched nets of a round that large round the
-held wires, so the ECO's first round may need its touched nets' neighbours
-free, or the held route only for the later, small rounds.
+with the old engine read -116.4 ps from a frozen build 9.6 ps better. With
+every other wire held, the 1,846 touched nets of a round that large take
+detours. The ECO's first round may therefore need its touched nets'
+neighbours free, or the held route may serve only the later, small rounds.
 
 On R17's route, that round changed no wire of a net it did not touch, where
 the old engine changed 799 (``make round-wires``). The last fixes changed

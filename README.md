@@ -58,7 +58,7 @@ top edge of the frame store SRAM `g_buffer[1]` and beside a VDD strap, so the
 round fell back to a route that holds nothing, which ended with no marker.
 The round then read -170.2 ps of setup at SS and 73 slew pins, from -38.1 ps
 and 10, where R18's round with the old engine went from -28.5 to -116.4 ps.
-Holding every other wire sends a round this large round the held wires. The
+With every other wire held, the touched nets of a round this large take detours. The
 ECO's later rounds and its sign-off have not been run on R21's frozen build.
 Figures come from the runs the table names, on 8 threads.
 
