@@ -85,8 +85,13 @@ set database [report edited.odb]
 if {[file size [report restore.txt]] > 1} {
   run_python splice_nets.py $database $eco_in [report restore.txt] $database
 }
-if {[phase regroute $database]} {
-  error "eco: global route of the nets to route again failed"
+# The nets to route again get their guides from flow/eco_guides.tcl rather than from the
+# engine's regroute phase, with ECO_GUIDE_ITERATIONS rip-up rounds (see there).
+if {[file size [report regroute.txt]] > 1} {
+  exec env GUIDES_DB=$database GUIDES_LIST=[report regroute.txt] \
+    GUIDES_ITERATIONS=[setting ECO_GUIDE_ITERATIONS 0] \
+    openroad -no_init -no_splash -threads [ord::thread_count] -exit $::env(DSE_ROOT)/flow/eco_guides.tcl \
+    >@ stdout 2>@ stderr
 }
 
 # HELD ROUTE

@@ -8,9 +8,10 @@ KIT_HOME := build/kit_home
 # The ECO's rounds run the repair engine through flow/eco_drive.tcl, whose held route keeps the
 # wires of each attempt, with 6 router rounds an attempt, at most 6 attempts, and the nets within
 # 0.4 um of a marker that an attempt could not clear routed again too; markers still left then get
-# one route that holds nothing.
-ECO_HELD := ECO_HELD_ITERATIONS=6 ECO_HELD_ATTEMPTS=6 ECO_HELD_RADIUS=0.4
-ECO_ENGINE := $(ENGINE) flow/eco_drive.tcl scripts/marker_neighbours.py
+# one route that holds nothing. The nets to route again get guides with no rip-up round
+# (flow/eco_guides.tcl).
+ECO_HELD := ECO_HELD_ITERATIONS=6 ECO_HELD_ATTEMPTS=6 ECO_HELD_RADIUS=0.4 ECO_GUIDE_ITERATIONS=0
+ECO_ENGINE := $(ENGINE) flow/eco_drive.tcl flow/eco_guides.tcl scripts/marker_neighbours.py
 ECO_KIT_RUN = FLOW_HOME=$(abspath $(KIT_HOME)) BUILD_DIR=$(ROOT)/$(ECO_BUILD) $(ECO_HELD)
 KIT_FILES = $(KIT_DIR)/dont_use.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 
