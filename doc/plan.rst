@@ -759,15 +759,27 @@ attempt then routes only the nets that were in a marker, held or not. Each
 attempt stops after 6 router rounds. An attempt that would reopen the same
 nets as the one before it also reopens the routed nets within 0.4 um of its
 markers (``scripts/marker_neighbours.py``). Markers left after 6 attempts get
-one route that holds nothing. In R21's ECO round on the new frozen build, the
-markers that stayed lay on M3 at the top edge of the frame store SRAM
-``g_buffer[1]`` and beside a VDD strap, against fixed shapes that no reopened
-net frees. A keep-out on M3 along that edge is the cure still to be tried.
-That round then read -170.2 ps of setup at SS once routed, where R18's round
-with the old engine read -116.4 ps from a frozen build 9.6 ps better. With
-every other wire held, the 1,846 touched nets of a round that large take
-detours. The ECO's first round may therefore need its touched nets'
-neighbours free, or the held route may serve only the later, small rounds.
+one route that holds nothing. In R21's and R22's ECO rounds on the new frozen
+build, the markers that stayed lay on M3 at the top edge of the frame store
+SRAM ``g_buffer[1]``, where M3 wires of touched nets end 13 nm above the
+macro's M3 obstruction (a spacing marker), and beside a VDD strap: against
+fixed shapes that no reopened net frees. A keep-out on M3 along that edge has not
+been tried.
+
+The nets to route again get their guides from ``flow/eco_guides.tcl`` in
+the ECO, not from the engine's regroute phase. Among the held wires, the
+engine's global route with its 50 rip-up rounds sent the touched nets of
+R21's ECO round on long detours: 31,407 um of guides (each box less one
+global cell) where the same nets take 24,305 um with no other wire present,
+100 of them more than 20 um longer. ``u_learner/net20141``, 83 um in the
+frozen build, got 270 um of guides and 249 um of wire. The round read
+-170.2 ps of setup at SS once routed, against -1.9 ps from its edits. With
+no rip-up round the nets take 25,022 um, 3 of them more than 20 um longer,
+and a total overflow of 208 tracks, at most 2 on one edge, is left to the
+held detailed route. R22's ECO round then read -77.6 ps at SS with 5 slew
+pins, against -170.2 ps and 73, and -116.4 ps and 60 for R18's round with
+the old engine. The frozen build's two rounds keep the engine's own global
+route, since changing it would rebuild the signed-off stages.
 
 On R17's route, that round changed no wire of a net it did not touch, where
 the old engine changed 799 (``make round-wires``). The last fixes changed

@@ -59,7 +59,11 @@ ECO_SWAP_SLEW_MARGIN := 10
 $(ECO_BUILD)/5_9_swap.key: $(ECO_BUILD)/5_8_slew.key FORCE
 	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(ECO_SWAP_MARGIN)" "$(ECO_SWAP_SLEW_MARGIN)" "$(THREADS)"
 
-$(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_9_swap.key FORCE
+ECO_SKEW_MARGIN := 5
+$(ECO_BUILD)/5_10_skew.key: $(ECO_BUILD)/5_9_swap.key FORCE
+	@$(KEY) $@ $< flow/eco_skew.tcl flow/setup.tcl $(SDC) -- "$(ECO_SKEW_MARGIN)" "$(THREADS)"
+
+$(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_10_skew.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
 
 # ECO ROUND
@@ -132,9 +136,16 @@ $(ECO_BUILD)/5_9_swap.odb: $(ECO_BUILD)/5_9_swap.key | $(ECO_BUILD)/5_8_slew.odb
 		SWAP_SLEW_MARGIN=$(ECO_SWAP_SLEW_MARGIN) \
 		$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_9_swap.log
 
+# Slower threshold twins of the clock leaf buffers ahead of the endpoints still below the margin,
+# which delay their capture clocks without routing (flow/eco_skew.tcl).
+$(ECO_BUILD)/5_10_skew.odb: $(ECO_BUILD)/5_10_skew.key | $(ECO_BUILD)/5_9_swap.odb
+	$(ECO_KIT_RUN) SKEW_IN=$(ROOT)/$(ECO_BUILD)/5_9_swap.odb SKEW_OUT=$(ROOT)/$@ \
+		SKEW_SPEF=$(ROOT)/$(ECO_BUILD)/reports/5_8_slew_after.spef SKEW_SETUP_MARGIN=$(ECO_SKEW_MARGIN) \
+		$(OPENROAD) flow/eco_skew.tcl 2>&1 | tee $(ECO_LOGS)/5_10_skew.log
+
 # FINAL VIEWS
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key | $(ECO_BUILD)/5_9_swap.odb
-	$(ECO_KIT_RUN) FINAL_INPUT=5_9_swap.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key | $(ECO_BUILD)/5_10_skew.odb
+	$(ECO_KIT_RUN) FINAL_INPUT=5_10_skew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
 
 $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
 	@test -f $@
