@@ -123,7 +123,7 @@ SIGNOFF_STEPS := clock-check clock-check-fails check-plan-final round-wires roun
 	scan-shift-final-fails xcheck xcheck-fails \
 	eco-signoff-run eco-clock-check eco-check-plan eco-scan-shift eco-scan-shift-fails eco-banned \
 	eco-banned-fails eco-netlist-match eco-netlist-match-fails eco-report eco-round-wires eco-fix-wires \
-	eco-close-wires eco-refix-wires eco-last-wires eco-slew-wires
+	eco-close-wires eco-refix-wires eco-last-wires eco-slew-wires eco-mend-wires
 
 # The four-state reset check runs on the RTL, which the ECO does not change, so it serves both.
 # The frozen build's sign-off runs while the late-kit ECO builds on the same frozen database,

@@ -59,11 +59,15 @@ ECO_SWAP_SLEW_MARGIN := 10
 $(ECO_BUILD)/5_9_swap.key: $(ECO_BUILD)/5_8_slew.key FORCE
 	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(ECO_SWAP_MARGIN)" "$(ECO_SWAP_SLEW_MARGIN)" "$(THREADS)"
 
+$(ECO_BUILD)/5_10_mend.key: $(ECO_BUILD)/5_9_swap.key FORCE
+	@$(KEY) $@ $< flow/eco_mend.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
+
 ECO_SKEW_MARGIN := 5
-$(ECO_BUILD)/5_10_skew.key: $(ECO_BUILD)/5_9_swap.key FORCE
+$(ECO_BUILD)/5_11_skew.key: $(ECO_BUILD)/5_10_mend.key FORCE
 	@$(KEY) $@ $< flow/eco_skew.tcl flow/setup.tcl $(SDC) -- "$(ECO_SKEW_MARGIN)" "$(THREADS)"
 
-$(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_10_skew.key FORCE
+$(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_11_skew.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
 
 # ECO ROUND
@@ -136,16 +140,21 @@ $(ECO_BUILD)/5_9_swap.odb: $(ECO_BUILD)/5_9_swap.key | $(ECO_BUILD)/5_8_slew.odb
 		SWAP_SLEW_MARGIN=$(ECO_SWAP_SLEW_MARGIN) \
 		$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_9_swap.log
 
+# The two nets of the short that sign-off's lvs check found and the router did not report,
+# routed again (flow/eco_mend.tcl).
+$(ECO_BUILD)/5_10_mend.odb: $(ECO_BUILD)/5_10_mend.key | $(ECO_BUILD)/5_9_swap.odb
+	$(call eco_pass,eco_mend.tcl,5_9_swap.odb,$(ECO_CLOSE_MARGINS),,the mending round's)
+
 # Slower threshold twins of the clock leaf buffers ahead of the endpoints still below the margin,
 # which delay their capture clocks without routing (flow/eco_skew.tcl).
-$(ECO_BUILD)/5_10_skew.odb: $(ECO_BUILD)/5_10_skew.key | $(ECO_BUILD)/5_9_swap.odb
-	$(ECO_KIT_RUN) SKEW_IN=$(ROOT)/$(ECO_BUILD)/5_9_swap.odb SKEW_OUT=$(ROOT)/$@ \
-		SKEW_SPEF=$(ROOT)/$(ECO_BUILD)/reports/5_8_slew_after.spef SKEW_SETUP_MARGIN=$(ECO_SKEW_MARGIN) \
-		$(OPENROAD) flow/eco_skew.tcl 2>&1 | tee $(ECO_LOGS)/5_10_skew.log
+$(ECO_BUILD)/5_11_skew.odb: $(ECO_BUILD)/5_11_skew.key | $(ECO_BUILD)/5_10_mend.odb
+	$(ECO_KIT_RUN) SKEW_IN=$(ROOT)/$(ECO_BUILD)/5_10_mend.odb SKEW_OUT=$(ROOT)/$@ \
+		SKEW_SPEF=$(ROOT)/$(ECO_BUILD)/reports/5_10_mend_after.spef SKEW_SETUP_MARGIN=$(ECO_SKEW_MARGIN) \
+		$(OPENROAD) flow/eco_skew.tcl 2>&1 | tee $(ECO_LOGS)/5_11_skew.log
 
 # FINAL VIEWS
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key | $(ECO_BUILD)/5_10_skew.odb
-	$(ECO_KIT_RUN) FINAL_INPUT=5_10_skew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key | $(ECO_BUILD)/5_11_skew.odb
+	$(ECO_KIT_RUN) FINAL_INPUT=5_11_skew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
 
 $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
 	@test -f $@
@@ -222,7 +231,8 @@ define fix_touched
 		> $(ECO_BUILD)/reports/$(1)_touched.txt
 endef
 
-.PHONY: eco-round-wires eco-fix-wires eco-close-wires eco-refix-wires eco-last-wires eco-slew-wires
+.PHONY: eco-round-wires eco-fix-wires eco-close-wires eco-refix-wires eco-last-wires eco-slew-wires \
+	eco-mend-wires
 eco-round-wires: | $(ECO_LOGS)
 	$(call wire_diff,$(BUILD)/6_final.odb,5_3_fill,5_3_fill_rerouted,round_wires)
 
@@ -242,3 +252,6 @@ eco-last-wires: | $(ECO_LOGS)
 
 eco-slew-wires: | $(ECO_LOGS)
 	$(call wire_diff,$(ECO_BUILD)/5_7_close.odb,5_8_slew,5_8_slew_rerouted,slew_wires)
+
+eco-mend-wires: | $(ECO_LOGS)
+	$(call wire_diff,$(ECO_BUILD)/5_9_swap.odb,5_10_mend,5_10_mend_rerouted,mend_wires)
