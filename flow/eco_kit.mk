@@ -253,5 +253,9 @@ eco-last-wires: | $(ECO_LOGS)
 eco-slew-wires: | $(ECO_LOGS)
 	$(call wire_diff,$(ECO_BUILD)/5_7_close.odb,5_8_slew,5_8_slew_rerouted,slew_wires)
 
+# The mending round's two nets are routed globally on purpose, as the last fixes' detoured nets
+# are, so they count as touched there.
 eco-mend-wires: | $(ECO_LOGS)
-	$(call wire_diff,$(ECO_BUILD)/5_9_swap.odb,5_10_mend,5_10_mend_rerouted,mend_wires)
+	cat $(ECO_BUILD)/reports/5_10_mend_mend.txt $(ECO_BUILD)/reports/5_10_mend_rerouted.txt \
+		> $(ECO_BUILD)/reports/5_10_mend_touched.txt
+	$(call wire_diff,$(ECO_BUILD)/5_9_swap.odb,5_10_mend,5_10_mend_touched,mend_wires)
