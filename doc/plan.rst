@@ -697,7 +697,8 @@ The ECO therefore runs the repair engine again on its routed result, each
 time on that result's own extraction with the updated rules, in two passes of
 the first two rounds below, then the slew round, and ends with threshold swaps
 that need no routing (R18 and R19: -116.4, -44.2, -29.5, -8.6, -0.8 and +0.5 ps
-at SS):
+at SS; R22 on R21's frozen build: -77.6, -34.3, -10.3, -13.8, -7.5, -6.9 and
+-4.1 ps, then +5.0 ps after the clock leaf swap):
 
 - The last fixes (``flow/eco_fix.tcl``) list the rerouted nets that came out
   more than 1.15 times their frozen length plus 5 um, or, for a net that the
@@ -721,6 +722,16 @@ at SS):
   10 ps of the slew limit at SS to its SLVT twin, whose faster edge needs no
   new wire. The frozen build ends with the same stage (``5_5_swap``, paths
   within 10 ps).
+- The mending round (``flow/eco_mend.tcl``) routes again the two nets of the
+  M2 short that sign-off's ``lvs`` check found in R22's first ECO release run
+  and the router had not reported (see Known weaknesses in the README).
+- The clock leaf swaps (``flow/eco_skew.tcl``) take the clock leaf buffer
+  ahead of each register still below 5 ps at SS to a slower threshold twin,
+  which shares its outline and pins. The swap delays that register's capture
+  clock and keeps every wire. It is kept only where the worst setup slack at
+  SS rises and the worst hold slack at FF does not fall. In R22 it took
+  ``clock_group_5_leaf_16`` to RVT, which moved ``u_parser/offset[10]`` from
+  -4.1 to +7.9 ps, on a path that was SLVT throughout.
 
 Since R21 the engine, in the frozen build's repair round and last fixes and
 in every round of the ECO, keeps every wire that its edits did not make
