@@ -105,12 +105,22 @@ if {[file size [report regroute.txt]] > 1} {
 # the same nets as the one before it therefore also reopens the routed nets within
 # ECO_HELD_RADIUS um of its markers, on their layers and the layers next to them
 # (scripts/marker_neighbours.py), so that the router has room to move them.
+#
+# Every marker that R22's first round left after its held attempts lay on M3 at the top edge of a
+# frame store SRAM: an M2-to-M3 via on the first M2 track above the macro, whose M3 enclosure ends
+# 13 nm from the macro's M3 obstruction. The held database therefore gets M2 blockages
+# ECO_EDGE_BLOCK um deep along the top and bottom edges of every macro
+# (scripts/macro_edge_blocks.py), which stay behind in it when the wires are copied out.
 set attempts [setting ECO_HELD_ATTEMPTS 8]
 set radius [setting ECO_HELD_RADIUS 0.4]
+set edge [setting ECO_EDGE_BLOCK 0]
 set previous {}
 for {set attempt 1} {1} {incr attempt} {
   file delete -force [report held_routed.odb] [report markers.txt] [report reopen.txt]
   run_python hold_nets.py $database [report held.odb] [report route_nets.txt]
+  if {$edge > 0} {
+    run_python macro_edge_blocks.py [report held.odb] $edge
+  }
   set status [phase route [report held.odb]]
   if {$status ni {0 3}} {
     error "eco: detailed route failed"
