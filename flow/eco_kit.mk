@@ -64,7 +64,7 @@ $(ECO_BUILD)/5_9_swap.key: $(ECO_BUILD)/5_8_slew.key FORCE
 	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(ECO_SWAP_MARGIN)" "$(ECO_SWAP_SLEW_MARGIN)" "$(THREADS)"
 
 $(ECO_BUILD)/5_10_mend.key: $(ECO_BUILD)/5_9_swap.key FORCE
-	@$(KEY) $@ $< flow/eco_mend.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+	@$(KEY) $@ $< flow/eco_mend.tcl scripts/find_shorts.py $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 ECO_SKEW_MARGIN := 5
@@ -144,8 +144,8 @@ $(ECO_BUILD)/5_9_swap.odb: $(ECO_BUILD)/5_9_swap.key | $(ECO_BUILD)/5_8_slew.odb
 		SWAP_SLEW_MARGIN=$(ECO_SWAP_SLEW_MARGIN) \
 		$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_9_swap.log
 
-# The two nets of the short that sign-off's lvs check found and the router did not report,
-# routed again (flow/eco_mend.tcl).
+# The nets of each short that the held route laid without a router marker, found by overlapping
+# shapes on one layer (scripts/find_shorts.py), routed again (flow/eco_mend.tcl).
 $(ECO_BUILD)/5_10_mend.odb: $(ECO_BUILD)/5_10_mend.key | $(ECO_BUILD)/5_9_swap.odb
 	$(call eco_pass,eco_mend.tcl,5_9_swap.odb,$(ECO_CLOSE_MARGINS),,the mending round's)
 
