@@ -9,7 +9,7 @@ everything below is seen at its pins. Behaviour at the ports and the register
 map are specified in *Interface of the DHCP snooping engine*, and the sizes
 quoted here come from the *Design plan of the DHCP snooping engine*. The
 figures come from the routed and extracted block of the signed-off frozen
-build R21, and the late-kit ECO's from R22, built on R21's final database
+build R21, and the late-kit ECO's from R23, built on R21's final database
 (see the runs table). The macro timing
 and power rest on the kit's typical-only fakeram views with a doubled derate,
 so every figure that touches an SRAM is an estimate.
@@ -241,17 +241,17 @@ The views of the frozen build (R21, ``make views-one`` in its clone at
 pins, the netlist holds 67,172 instances, each SPEF holds 68,665 nets, and
 the worst ``clk`` clock-to-output of the Liberty views is 588.9, 460.6 and
 391.3 ps at SS, TT and FF (``ring_clk`` 244.7, 178.4 and 141.9 ps). The views
-of the ECO build (R22, ``make views-one VIEWS_BUILD=build/dse_eco`` with the
-updated kit's platform and rules, at ebdb84d) pass theirs too: the same
-235.008 x 146.88 um abstract with 882 pins, 67,597 instances in the netlist,
-69,090 nets in each SPEF, and 397 ``clk`` and 34 ``ring_clk``
+of the ECO build (R23, ``make views-one VIEWS_BUILD=build/dse_eco`` with the
+updated kit's platform and rules, at a565d2b) pass theirs too: the same
+235.008 x 146.88 um abstract with 882 pins, 67,598 instances in the netlist,
+69,091 nets in each SPEF, and 397 ``clk`` and 34 ``ring_clk``
 clock-to-output arcs at each corner. Its worst ``clk`` clock-to-output is
-616.8, 490.5 and 418.6 ps at SS, TT and FF (``ring_clk`` 250.7, 182.6 and
-145.0 ps), and the mean arrival of ``clk`` in ``func`` is 329.4, 266.6 and
-234.7 ps. Its clock insertion at SS is 428.1 ps at the latest register (own
-check, updated rules), 28.7 ps above that of the frozen build on which it
-was built, and its skew 106.6 ps. The ECO build draws 94.7 mW on the same
-workload run (R22 sign-off), with 1.95% (13.7 mV) of static IR drop.
+615.7, 486.0 and 413.5 ps at SS, TT and FF (``ring_clk`` 250.5, 182.4 and
+144.8 ps), and the mean arrival of ``clk`` in ``func`` is 327.4, 263.6 and
+231.1 ps. Its clock insertion at SS is 422.7 ps at the latest register (own
+check, updated rules), 23.3 ps above that of the frozen build on which it
+was built, and its skew 102.5 ps. The ECO build draws 94.7 mW on the same
+workload run (R23 sign-off), with 1.95% (13.6 mV) of static IR drop.
 
 Instances per BNG
 -----------------

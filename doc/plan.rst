@@ -698,7 +698,9 @@ time on that result's own extraction with the updated rules, in two passes of
 the first two rounds below, then the slew round, and ends with threshold swaps
 that need no routing (R18 and R19: -116.4, -44.2, -29.5, -8.6, -0.8 and +0.5 ps
 at SS; R22 on R21's frozen build: -77.6, -34.3, -10.3, -13.8, -7.5, -6.9 and
--4.1 ps, then +5.0 ps after the clock leaf swap):
+-4.1 ps, then +5.0 ps after the clock leaf swap; R23, with the macro-edge
+blockages of the held route: -75.3, -43.5, -17.0, -5.5, -11.3 and +6.8 ps,
+with nothing left for the threshold or leaf swaps):
 
 - The last fixes (``flow/eco_fix.tcl``) list the rerouted nets that came out
   more than 1.15 times their frozen length plus 5 um, or, for a net that the
@@ -722,9 +724,11 @@ at SS; R22 on R21's frozen build: -77.6, -34.3, -10.3, -13.8, -7.5, -6.9 and
   10 ps of the slew limit at SS to its SLVT twin, whose faster edge needs no
   new wire. The frozen build ends with the same stage (``5_5_swap``, paths
   within 10 ps).
-- The mending round (``flow/eco_mend.tcl``) routes again the two nets of the
-  M2 short that sign-off's ``lvs`` check found in R22's first ECO release run
-  and the router had not reported (see Known weaknesses in the README).
+- The mending round (``flow/eco_mend.tcl``) routes again the nets of every
+  short in its input (``scripts/find_shorts.py``, overlapping shapes of two
+  signal nets on one layer). The held route laid one short that the router
+  did not report in R22 and one in R23, which sign-off's ``lvs`` and
+  ``routing`` checks found (see Routing the ECO's changed nets below).
 - The clock leaf swaps (``flow/eco_skew.tcl``) take the clock leaf buffer
   ahead of each register still below 5 ps at SS to a slower threshold twin,
   which shares its outline and pins. The swap delays that register's capture
@@ -772,10 +776,24 @@ nets as the one before it also reopens the routed nets within 0.4 um of its
 markers (``scripts/marker_neighbours.py``). Markers left after 6 attempts get
 one route that holds nothing. In R21's and R22's ECO rounds on the new frozen
 build, the markers that stayed lay on M3 at the top edge of the frame store
-SRAM ``g_buffer[1]``, where M3 wires of touched nets end 13 nm above the
-macro's M3 obstruction (a spacing marker), and beside a VDD strap: against
-fixed shapes that no reopened net frees. A keep-out on M3 along that edge has not
-been tried.
+SRAM ``g_buffer[1]``: an M2-to-M3 via on the first M2 track above the macro,
+whose M3 enclosure ends 13 nm from the macro's M3 obstruction, where the rule
+asks for 18 nm. Reopening the nets within 2 um of them (201 nets) did not
+converge, and new guides with rip-up rounds left one. Since R23 the held
+database blocks that first M2 track, 0.036 um deep, along the top and bottom
+edges of every macro (``scripts/macro_edge_blocks.py``). The blockages stay
+in the held database, from which only the routed wires are copied. R23's
+first ECO round then ended its held route in three attempts (56, 3 and 0
+markers), with no route that holds nothing, and changed no wire of a net
+it did not touch (``make eco-round-wires``).
+
+The held route has twice laid a short that the router did not report: a
+via of a routed net at a pin of a changed cell, on the M2 wire of a held net
+(R22 and R23, one each). The ECO's mending round (``flow/eco_mend.tcl``,
+stage ``5_10_mend``) lists the nets of every overlap of two signal nets'
+shapes on one layer in its input (``scripts/find_shorts.py``) and routes
+them again as regular nets. The frozen build's rounds have no such round;
+their results pass sign-off's ``lvs`` and ``routing`` checks.
 
 The nets to route again get their guides from ``flow/eco_guides.tcl`` in
 the ECO, not from the engine's regroute phase. Among the held wires, the

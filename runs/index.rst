@@ -257,19 +257,31 @@ overflow and DRC are only measured once a tree or routing exists.
      - 9,238.4 without macros
      - :doc:`r22_eco`
 
+   * - R23
+     - 36976a3 (clean checkout, both builds); 9235486, a565d2b (ECO on R21's final database)
+     - both builds rebuilt from a clean checkout, byte for byte apart from time stamps; late-kit ECO with M2 blockages along the macro edges in its held route (no route that holds nothing, no untouched wire changed) and a mending round that finds its shorts; ECO sign-off OPEN on the banned-cell `tool:` row only (28 passed)
+     - +6.8 (ECO)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 9,238.6 without macros
+     - :doc:`r23_clean_and_edges`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each module in a colour of its own
 (written by ``flow/report.tcl`` on the closing run's placed database),
 ``r20_parser_boxes.png`` the placed layout of R20's register-box trial in
 the same colours, ``final.png`` the routed layout of R21's frozen build and
-``eco_final.png`` that of R22's ECO build (power nets hidden; ``6_final.png``
+``eco_final.png`` that of R23's ECO build (power nets hidden; ``6_final.png``
 of ``flow/final.tcl``, scaled to 1,000 pixels with ImageMagick's
 ``convert``), ``r09_worst_paths.txt``,
 ``r11_worst_paths.txt``, ``r13_worst_paths.txt``, ``r15_worst_paths.txt``,
-``r17_worst_paths.txt``, ``r19_worst_paths.txt``, ``r21_worst_paths.txt`` and
-``r22_worst_paths.txt`` the worst setup and hold paths of those sign-off runs,
-and ``signoff.csv`` the figures that ``signoff run --record`` wrote (the
-``dse`` rows in R21, the ``dse_eco`` rows in R22). ``r12_eco_changes.rst``,
-``r16_eco_changes.rst``, ``r18_eco_changes.rst``, ``r19_eco_changes.rst`` and
-``r22_eco_changes.rst`` are the ECO change reports that
-``scripts/eco_report.py`` wrote in those runs.
+``r17_worst_paths.txt``, ``r19_worst_paths.txt``, ``r21_worst_paths.txt``,
+``r22_worst_paths.txt`` and ``r23_worst_paths.txt`` the worst setup and hold
+paths of those sign-off runs, and ``signoff.csv`` the figures that ``signoff
+run --record`` wrote (the ``dse`` rows in R21, the ``dse_eco`` rows in R23).
+``r12_eco_changes.rst``, ``r16_eco_changes.rst``, ``r18_eco_changes.rst``,
+``r19_eco_changes.rst``, ``r22_eco_changes.rst`` and ``r23_eco_changes.rst``
+are the ECO change reports that ``scripts/eco_report.py`` wrote in those
+runs.

@@ -15,12 +15,13 @@ taken through OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 **The frozen build (R21) gives SIGNOFF PASS, but it misses two of the
 project's own targets (clock insertion and skew, and the parser's register
 span), so it is not signed off against all its targets. The late-kit ECO
-build (R22), rebuilt by `make` on R21's frozen database, meets every timing,
-slew, LVS, DRC, IR and layout bar of sign-off under the raised capacitance,
-and sign-off's `rtl` check now passes on it. Its sign-off is OPEN on one item
-that the `signoff` command cannot judge (the banned-cell goal, a `tool:` row;
-the project's own check finds no banned cell), and it misses the same two own
-targets. Release 1.0 is not reached.**
+build (R23), rebuilt by `make` on R21's frozen database, meets every timing,
+slew, LVS, DRC, IR and layout bar of sign-off under the raised capacitance.
+Its sign-off is OPEN on one item that the `signoff` command cannot judge (the
+banned-cell goal, a `tool:` row; the project's own check finds no banned
+cell), and it misses the same two own targets. Release 1.0 is not reached.
+In R23 a clean checkout of 36976a3 rebuilt R21's frozen build and R22's ECO
+build with `make signoff`, byte for byte apart from time stamps.**
 
 The frozen block's closing run R21 rebuilt it from R17's detailed route (on
 R13's synthesis, placement and clock tree, whose inputs have not changed),
@@ -34,31 +35,34 @@ gave the same sign-off and the same figures, and a release run beside it
 (`--release`, its own `--out`) gives SIGNOFF PASS with 29 checks passed. The
 repair round and the last fixes change no wire of a net they did not touch
 (`make round-wires` and `make fix-wires` pass, from 799 and 26 untouched
-nets in R15 and R17). Before R21, R17's build of the same block (setup +6.7
-ps) was rebuilt by `make signoff` from a clean checkout of 9048c47 (R20),
-byte for byte, in 2 h 33 min on 8 threads; R21's build has not been rebuilt
-from a clean checkout.
+nets in R15 and R17). In R23 a fresh clone of 36976a3 rebuilt this build
+with `make signoff` in 1 h 24 min on 8 threads: the same final netlist and
+DEF byte for byte, the SPEF apart from its date, the GDS apart from its time
+stamps. Its frozen sign-off and a release run beside it both gave SIGNOFF
+PASS with 29 checks passed (`runs/r23_clean_and_edges.rst`).
 
-The late-kit ECO (R22, `runs/r22_eco.rst`) replaces all 263 banned cells of
-the frozen build and then runs the repair engine on its own routed result.
-Its first round now takes the guides of its 1,846 changed nets from a global
-route with no rip-up round among the held wires (`flow/eco_guides.tcl`).
-With the engine's 50 rip-up rounds, 100 of those nets had been sent more than
-20 um out of their way, and R21's round had read -170.2 ps at SS. R22's round
-reads -77.6 ps. The last fixes take it to -34.3 ps, the closing round to
--10.3 ps, the second pass, the slew round and the threshold swaps to -4.1
-ps. A mending round then routes again the two nets of an M2 short that
-sign-off's `lvs` check found and the router had not reported. The last
-stage takes the clock leaf buffer ahead of the one failing register to its
-RVT twin, which delays that register's clock and keeps every wire: +5.0 ps at
-SS, hold +5.1 ps at FF, no slew pin over, with 2.10% of the frozen cells
-changed. `make eco-signoff-run SIGNOFF_ARGS=--record` at ebdb84d gives
-SIGNOFF OPEN for `dse_eco` with 28 checks passed. The one open item is the
-`banned_cells` goal, which sign-off measures no figure for; `make
-eco-banned` stands in. The ECO's first round still fell back once to a route
-that holds nothing, for markers at the top edge of a frame store SRAM, and
-that route moved the wires of 106 nets that no edit touched
-(`make eco-round-wires` fails).
+The late-kit ECO (R23, `runs/r23_clean_and_edges.rst`; R22 in
+`runs/r22_eco.rst`) replaces all 263 banned cells of the frozen build and then
+runs the repair engine on its own routed result. Its rounds take the guides
+of their changed nets from a global route with no rip-up round among the held
+wires (`flow/eco_guides.tcl`, R22), which took the first round from -170.2
+ps at SS (R21) to -77.6 ps. In R22 that round's held route was still left
+with markers on M3 at the top edge of a frame store SRAM, where an M2-to-M3
+via on the first M2 track above the macro comes 13 nm from its obstruction,
+and its last route, which holds nothing, moved the wires of 106 nets that no
+edit touched. Since R23 the held database blocks that track along every
+macro's top and bottom edges (`scripts/macro_edge_blocks.py`): the first
+round ends its held route in three attempts, and no ECO round changes a wire
+of a net it did not touch. The rounds read -75.3, -43.5, -17.0, -5.5, -11.3
+and +6.8 ps of setup at SS. The first sign-off of that build failed `lvs` and
+`routing` on one M2 short that the router had not reported, a via of a
+routed net at a changed cell's pin on a held net's wire, as in R22. The
+mending round now finds every short by overlapping shapes
+(`scripts/find_shorts.py`) and routes its nets again. `make eco-signoff-run
+SIGNOFF_ARGS=--record` at a565d2b gives SIGNOFF OPEN for `dse_eco` with 28
+checks passed: setup +6.8 ps at SS, hold +5.1 ps at FF, no slew pin over,
+2.04% of the frozen cells changed. The one open item is the `banned_cells`
+goal, which sign-off measures no figure for; `make eco-banned` stands in.
 
 Figures come from the runs the table names, on 8 threads.
 
@@ -95,27 +99,41 @@ Figures come from the runs the table names, on 8 threads.
   threshold-swap stage to +1.0 ps, with one driver swapped for a pin 0.4 ps
   over the slew limit.
 - Setup, hold, slew and capacitance of the late-kit ECO build at SS, TT and FF
-  in `func` and `shift` (R22, on R21's frozen build): setup +5.0 ps at SS,
-  hold +5.1 ps at FF, no pin over the slew limit, with 2.10% of the frozen
-  cells changed. The ECO's rounds took it there from -77.6 ps after its first
+  in `func` and `shift` (R23, on R21's frozen build): setup +6.8 ps at SS,
+  hold +5.1 ps at FF, no pin over the slew limit, with 2.04% of the frozen
+  cells changed. The ECO's rounds took it there from -75.3 ps after its first
   round: the detoured nets routed again on their own, threshold swaps, sizing,
-  hold repair, buffers ahead of the far loads of long nets, and at last one
-  clock leaf buffer taken to its RVT twin (`flow/eco_skew.tcl`), which delays
-  the capture clock of the one endpoint left at -4.1 ps.
+  hold repair, and buffers ahead of the far loads of long nets. R22's build
+  (+5.0 ps) needed one clock leaf buffer taken to its RVT twin
+  (`flow/eco_skew.tcl`) for its last endpoint; R23's had none below the
+  stage's margin.
+- Every round of the ECO keeps the wires of the nets it does not touch (R23):
+  with M2 blockages along the macro edges in the held database
+  (`scripts/macro_edge_blocks.py`), the first round's held route ends in
+  three attempts (56, 3 and 0 markers) with no route that holds nothing, and
+  `make eco-round-wires` passes (0 untouched nets changed, from 106 in R22),
+  as do the wire checks of the six later rounds.
+- Both builds from a clean checkout (R23): a fresh clone of 36976a3 ran `make
+  signoff` with an empty build folder and home folder, and rebuilt R21's
+  frozen build (1 h 24 min) and R22's ECO build (2 h 12 min beside other
+  runs), each final netlist and DEF byte for byte, SPEF apart from its date
+  and GDS apart from its time stamps; see `runs/r23_clean_and_edges.rst` for
+  its sign-off runs and steps.
 - The ECO's first round no longer sends its changed nets on detours: their
   guides come from a global route with no rip-up round among the held wires
   (`flow/eco_guides.tcl`). On the same 1,846 nets that gave 25,022 um of
   guides against 31,407 um, 3 nets more than 20 um longer than with no other
   wire present against 100, and -77.6 ps at SS once routed against -170.2 ps.
-- The ECO change report (`runs/r22_eco_changes.rst`, from `make
-  eco-report`): 1,408 of the frozen build's 67,162 cells changed (2.10%
+- The ECO change report (`runs/r23_eco_changes.rst`, from `make
+  eco-report`): 1,371 of the frozen build's 67,162 cells changed (2.04%
   against the limit of 10%): 820 for the 263 banned cells of 15 masters,
-  456 for setup, 36 for hold, 90 for slew and capacitance, 4 on clock nets
+  419 for setup, 40 for hold, 87 for slew and capacitance, 3 on clock nets
   and 2 others. No banned cell is left (`make eco-banned`).
-- Sign-off of the ECO build (R22, `make eco-signoff-run
-  SIGNOFF_ARGS=--record` at ebdb84d): 28 checks pass, `lvs`, `equiv` and
-  `rtl` among them. The `rtl` check, which could not pair 19 registers of
-  R19's ECO netlist, passes on R22's, so its `tool:` row is gone.
+- Sign-off of the ECO build (R23, `make eco-signoff-run
+  SIGNOFF_ARGS=--record` at a565d2b): 28 checks pass, `lvs`, `routing`,
+  `drc`, `equiv` and `rtl` among them. The `rtl` check, which could not pair
+  19 registers of R19's ECO netlist, passes since R22, so its `tool:` row is
+  gone.
 - Slew and capacitance at every corner and mode (R15, R17, R21: no pin over 320
   ps, from 80 in R13). The global-route stage repairs slew again after its
   last incremental routes, which had lengthened nets round the table row.
@@ -129,7 +147,7 @@ Figures come from the runs the table names, on 8 threads.
   last-fixes stage on its routed result and a last threshold-swap stage that
   routes nothing, the kit update script, the late-kit ECO stage with
   banned-cell replacement, and `make views` for both builds (all view checks
-  pass on R21's frozen build and on R22's ECO build).
+  pass on R21's frozen build and on R23's ECO build).
 - The repair round and the last fixes keep every wire that their edits did
   not make wrong (R21): the nets of threshold swaps get their input wires
   back, the touched nets are routed globally without their old wires, and
@@ -166,44 +184,35 @@ Figures come from the runs the table names, on 8 threads.
   against -152.4 ps, at global route -89.0 against -70.5 ps worst and -1,158
   against -1,642 ps total), but they are not in the flow, since they change
   the signed-off build from placement on.
-- The ECO build's sign-off is OPEN (R22, 28 checks passed) on the
+- The ECO build's sign-off is OPEN (R23, 28 checks passed) on the
   banned-cell goal alone, since sign-off measures no `banned_cells` figure (a
-  `tool:` row in `signoff/pending`, signoff 1.6d). `scripts/banned_cells.py`
-  stands in (`make eco-banned` finds none on the ECO build, and `make
-  eco-banned-fails` on the frozen build fails as it must). Its release run
-  (`--release`, which may leave nothing open) therefore gives SIGNOFF FAIL.
+  `tool:` row in `signoff/pending`, signoff 1.6d, tried again in R23).
+  `scripts/banned_cells.py` stands in (`make eco-banned` finds none on the
+  ECO build, and `make eco-banned-fails` on the frozen build fails as it
+  must). Its release run (`--release`, which may leave nothing open)
+  therefore gives SIGNOFF FAIL.
 - Release runs: the frozen build's gives SIGNOFF PASS with 29 checks passed
-  (R19 at c9a54dd, R20 in the clean checkout of 9048c47, R21 at 62cede0 and
-  R22 at 8cf48ad). The ECO build's gives SIGNOFF FAIL with 29 passed (R22 at
-  ebdb84d), failing only the banned-cell goal, the `tool:` row, which a
-  release run may not leave open.
+  (R19 at c9a54dd, R20 in the clean checkout of 9048c47, R21 at 62cede0, R22
+  at 8cf48ad and R23 in the clean checkout of 36976a3). The ECO build's gives
+  SIGNOFF FAIL with 29 passed (R22 at ebdb84d, R23 at a565d2b@CLEANREL@), failing
+  only the banned-cell goal, the `tool:` row, which a release run may not
+  leave open.
 - The ECO's clock tree misses the own check as the frozen build's does:
-  428.1 ps of insertion at SS and 106.6 ps of skew with the updated rules
-  (`make eco-clock-check`), 28.7 ps more insertion than the frozen build's.
-  The fallback route of its first round moved 21 clock nets, the trunk
-  among them; how much of the rise comes from them and how much from the
-  raised capacitance was not measured.
-- The ECO's first round kept its held route through six attempts, but
-  markers stayed on M3 at the top edge of the frame store SRAM `g_buffer[1]`,
-  where M3 wires of touched nets end 13 nm above the macro's obstruction.
-  The round's last route then held nothing, and it moved the wires of 106
-  nets that no edit touched, 21 of them clock nets (`make eco-round-wires`
-  fails; R19's old engine moved 946). The later rounds keep every untouched
-  wire (see the wire checks in `runs/r22_eco.rst`).
-- The last fixes' held route laid an M2 shape of `u_parser/u_block_sum/_0431_`
-  on the held wire of `u_inserter/net6323` and reported no marker. Sign-off's
-  `lvs` check found the short in the first release run of R22's ECO build.
-  The mending round (`flow/eco_mend.tcl`) routes the two nets again, and
-  `lvs` passes on its result. The cause in the router is not known, so the
-  held route may do it again; only sign-off's `lvs` check finds it.
-- `make signoff` from a clean checkout (R20, 9048c47) covered the frozen
-  build only. Its ECO half was stopped by hand, since the ECO's stages then
-  took about four hours more. R22's ECO stages took 2 h 4 min on 8 threads,
-  so the whole run would now take about five hours, but no clean checkout
-  has built the ECO build whole, and none has built R21's frozen build.
-  R21's frozen build was built by `make` in one clone from a copy of R17's
-  build up to its detailed route, and R22's ECO build by `make` in a clone
-  that held a copy of R21's build.
+  422.7 ps of insertion at SS, 351.8 ps at TT and 102.5 ps of skew at SS with
+  the updated rules (`make eco-clock-check`, R23), 23.3 ps more insertion
+  than the frozen build's. R22's build, whose first round had moved 21 clock
+  nets, read 428.1 ps and 106.6 ps.
+- The held route has twice laid a short that the router did not report, a
+  via of a routed net at a changed cell's pin on a held net's M2 wire (R22:
+  `u_parser/u_block_sum/_0431_` on `u_inserter/net6323`; R23:
+  `u_parser/_08334_` on `u_parser/w0[159]`, from the first round). Sign-off's
+  `lvs` and `routing` checks found both. The mending round
+  (`flow/eco_mend.tcl`) now lists the nets of every overlap of two signal
+  nets' shapes on one layer (`scripts/find_shorts.py`) and routes them
+  again, and sign-off passes on its result. The cause in the router is not
+  known, the mending round runs only after every other round, and it fails
+  when its input has no short (its held route then has no net to lay:
+  DRT-0626 in a trial on R22's final ECO database).
 
 ### Known weaknesses
 
@@ -247,6 +256,10 @@ Figures come from the runs the table names, on 8 threads.
   guide lengths in `runs/r22_eco.rst` were read from the round's database
   outside the flow. The line is left wrong, since mending it would rebuild
   every ECO stage.
+- The M2 blockages along the macro edges (`scripts/macro_edge_blocks.py`)
+  take the first M2 track above and below each macro from every net that a
+  held route lays, on the strength of R22's markers at one SRAM's top edge;
+  the frozen build's rounds, which do not use them, pass sign-off without.
 - The clock leaf swap (`flow/eco_skew.tcl`) judges a swap by the worst setup
   slack at SS and the worst hold slack at FF only, with TT and the other
   corners left to sign-off, and it delays every register on the leaf, not
@@ -267,27 +280,27 @@ Figures come from the runs the table names, on 8 threads.
 
 ## Targets and measured results
 
-| target | limit | frozen build (R21, e84dc0d, on R17's detailed route) | ECO build (R22, ebdb84d, on R21's final database) | state |
+| target | limit | frozen build (R21, e84dc0d, on R17's detailed route; rebuilt from a clean checkout of 36976a3 in R23) | ECO build (R23, a565d2b, on R21's final database) | state |
 |---|---|---|---|---|
-| core clock `clk` | 1.0 GHz at SS with OCV, 30 ps setup and 8 ps hold uncertainty | setup +1.0 ps at SS, +123.7 at TT, +171.5 at FF; hold +23.2 ps at SS, +12.2 at TT, +5.0 at FF | setup +5.0 ps at SS, +109.4 at TT, +157.4 at FF; hold +19.5 ps at SS, +9.8 at TT, +5.1 at FF | met |
+| core clock `clk` | 1.0 GHz at SS with OCV, 30 ps setup and 8 ps hold uncertainty | setup +1.0 ps at SS, +123.7 at TT, +171.5 at FF; hold +23.2 ps at SS, +12.2 at TT, +5.0 at FF | setup +6.8 ps at SS, +110.3 at TT, +158.4 at FF; hold +19.4 ps at SS, +9.8 at TT, +5.1 at FF | met |
 | ring clock `ring_clk` | 200 MHz, 150 ps setup uncertainty | met at every corner | met at every corner | met |
 | ports (frame in 400 ps, frame out 450 ps, source guard 550 ps, ring 2.5 ns) | met at every corner | met at every corner (sign-off's slack check, every port budget) | met at every corner (sign-off's slack check, every port budget) | met |
 | modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; shift setup +110.1 ps at SS | both timed at SS, TT and FF; shift setup +138.5 ps at SS | met |
-| clock insertion (own check) | at most 350 ps | 399.4 ps at SS, 332.0 at TT, 299.1 at FF (extracted) | 428.1 ps at SS, 358.3 at TT, 324.4 at FF (updated rules) | open |
-| clock skew (own check) | at most 80 ps | 97.4 ps at SS, 90.4 at TT, 88.3 at FF | 106.6 ps at SS, 99.1 at TT, 97.0 at FF | open |
-| port registers near the mean arrival | within 50 ps | 38.4 ps | 40.3 ps | met |
+| clock insertion (own check) | at most 350 ps | 399.4 ps at SS, 332.0 at TT, 299.1 at FF (extracted) | 422.7 ps at SS, 351.8 at TT, 317.3 at FF (updated rules) | open |
+| clock skew (own check) | at most 80 ps | 97.4 ps at SS, 90.4 at TT, 88.3 at FF | 102.5 ps at SS, 95.0 at TT, 92.8 at FF | open |
+| port registers near the mean arrival | within 50 ps | 38.4 ps | 38.5 ps | met |
 | slew and capacitance | Liberty's limits | no pin over at any corner | no pin over at any corner | met |
 | routing and DRC | no marker | 0 router markers, DRC clean | 0 router markers, DRC clean | met |
 | LVS, equivalence, RTL match | pass | pass | pass (the RTL match holds 20 of 30,738 compare points on 20,000 random cycles, not by proof) | met |
-| static IR drop | at most 2% per rail | 1.91% (13.4 mV) on the worse rail | 1.95% (13.7 mV) | met |
+| static IR drop | at most 2% per rail | 1.91% (13.4 mV) on the worse rail | 1.95% (13.6 mV) | met |
 | outline | die 1.6:1, 52% at the start | die 235.008 x 146.88 um (34,518 um2), core 230.688 x 142.56 um, 52.3% at the start, 59.3% final | same outline (sign-off's frozen check) | met |
 | lookup latency and throughput | at most 6 cycles, at least 875 per 1,000 | 6 cycles, 969 per 1,000 | same RTL | met |
-| SLVT share | at most 32% of cells | 18.0% of 67,162 cells (plan check on the final database) | 18.7% of 67,587 cells | met |
-| cells | about 50,000 | 53,850 at synthesis, 67,162 placed | 67,587 placed (frozen 67,162 + 688 - 263) | |
+| SLVT share | at most 32% of cells | 18.0% of 67,162 cells (plan check on the final database) | 18.7% of 67,588 cells | met |
+| cells | about 50,000 | 53,850 at synthesis, 67,162 placed | 67,588 placed (frozen 67,162 + 689 - 263) | |
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, supply pins on M9 | same | met |
 | power | (figure only) | 94.2 mW on the workload run (76.3 mW in the SRAMs, 6.9 mW clock) | 94.7 mW (76.4 mW in the SRAMs, 7.1 mW clock) | |
 | ECO: banned cells | none | 263 in the frozen build (15 masters) | none (`scripts/banned_cells.py`, every Vt; sign-off measures no such figure) | met, not judged by sign-off |
-| ECO: changed instances | at most 10% | | 1,408 of 67,162, 2.10% by sign-off's `eco_changed_percent` goal (688 added, 263 removed, 457 resized) | met |
+| ECO: changed instances | at most 10% | | 1,371 of 67,162, 2.04% by sign-off's `eco_changed_percent` goal (689 added, 263 removed, 419 resized) | met |
 
 The sign-off runs behind the table, all from the project root: for the
 frozen build `signoff run signoff/dse.toml -j 6 --record`, run by `make
@@ -295,9 +308,11 @@ signoff SIGNOFF_ARGS=--record` at e84dc0d in R21 (SIGNOFF PASS, 28 checks
 passed) and again at 8cf48ad in R22 (the same result and figures), and
 `--release -j 4` with its own `--out` at 8cf48ad in R22 (SIGNOFF PASS, 29
 passed); for the ECO build, `signoff run signoff/dse_eco.toml -j 6
---record`, run by `make eco-signoff-run SIGNOFF_ARGS=--record` at ebdb84d in
-R22 (SIGNOFF OPEN, 28 passed; open goals, the `tool:` row of the banned-cell
-figure). `runs/signoff.csv` holds both runs' recorded figures. The own clock
+--record`, run by `make eco-signoff-run SIGNOFF_ARGS=--record` at a565d2b in
+R23 (SIGNOFF OPEN, 28 passed; open goals, the `tool:` row of the banned-cell
+figure). `runs/signoff.csv` holds both runs' recorded figures. In R23 the
+clean checkout of 36976a3 gave the frozen build's SIGNOFF PASS (29 passed,
+the `record` check among them) and a release run beside it the same. The own clock
 checks are `make clock-check` and `make eco-clock-check`.
 
 ## Layout of the repository
@@ -346,17 +361,22 @@ through every chain with its bad case, the four-state reset check with its bad
 case, the banned-cell check on the ECO build and its failing run on the frozen
 build, the netlist match of the ECO build against the frozen one with its bad
 case, and the ECO change report. It prints a count of passed and failed
-steps. In R22 the ECO's first round took 68 minutes (six held attempts in
-35 minutes, then the route that holds nothing in 31), its later rounds 5 to
-16 minutes each, and the whole ECO 2 h 4 min. R13 is such a run from a clean
-checkout at 9c25f81, and R20 one of the frozen half. R15 to R17 and R21 were
-built by `make` in a clone whose build folder began as a copy of an earlier
-build, so they rebuilt only the stages that changed; R22's ECO by `make` in a
-clone that held a copy of R21's build (the commits are in the records). A
+steps. In R23 the ECO's first round took 37 minutes with its three held
+attempts (R22: 68, with the route that holds nothing), its later rounds 1 to
+31 minutes each, and the whole ECO 2 h 8 min, 25 minutes of it paused for
+memory beside the clean checkout's run. R13 is such a run from a clean
+checkout at 9c25f81, R20 one of the frozen half, and R23 one of both builds
+at 36976a3 (4 h 18 min with both sign-offs and all steps, beside R23's ECO
+build). R15 to R17 and R21 were built by `make` in a clone whose build
+folder began as a copy of an earlier build, so they rebuilt only the stages
+that changed; R22's and R23's ECO by `make` in a clone that held a copy of
+R21's build (the commits are in the records). A
 detailed route that holds nothing takes 24 GB of the machine's 47, the ECO
 round's held route about 20 GB at 6 router rounds, and each sign-off run up
 to 9 GB, so no more than one sign-off should run beside a detailed route,
-and never two detailed routes at once (the clean run's was killed so). The
+and never two detailed routes at once unless something pauses one when
+memory runs short (the clean run's was killed so in R20; in R23 two ran
+side by side under such watchers). The
 thread count is part of every stage's key, so `make THREADS=4` on a built
 folder rebuilds the stages from synthesis on; in R22 a step started that way
 was stopped during the frozen build's repair round, and the folder was put
