@@ -70,7 +70,8 @@ must: the plan checks, the frozen build's three wire checks, the scan shift
 of both builds, the four-state reset check, the banned-cell check, the
 netlist match, the change report (1,408 cells, 2.10%) and the ECO's six later
 wire checks. A release run of the ECO build in the same clone (``--release
--j 6``, its own ``--out``) printed @CLEAN_RELEASE@.
+-j 6``, its own ``--out``) printed ``SIGNOFF FAIL dse_eco (not signed off): 29 passed; failed:
+goals``, on the banned-cell ``tool:`` row alone, as R22's release run had.
 
 The markers at the frame store SRAM's top edge
 ----------------------------------------------

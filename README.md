@@ -194,9 +194,9 @@ Figures come from the runs the table names, on 8 threads.
 - Release runs: the frozen build's gives SIGNOFF PASS with 29 checks passed
   (R19 at c9a54dd, R20 in the clean checkout of 9048c47, R21 at 62cede0, R22
   at 8cf48ad and R23 in the clean checkout of 36976a3). The ECO build's gives
-  SIGNOFF FAIL with 29 passed (R22 at ebdb84d, R23 at a565d2b@CLEANREL@), failing
-  only the banned-cell goal, the `tool:` row, which a release run may not
-  leave open.
+  SIGNOFF FAIL with 29 passed (R22's build at ebdb84d and again in the clean
+  checkout of 36976a3, R23's build at a565d2b), failing only the banned-cell
+  goal, the `tool:` row, which a release run may not leave open.
 - The ECO's clock tree misses the own check as the frozen build's does:
   422.7 ps of insertion at SS, 351.8 ps at TT and 102.5 ps of skew at SS with
   the updated rules (`make eco-clock-check`, R23), 23.3 ps more insertion
