@@ -93,10 +93,11 @@ markers, all of one kind:
 The SRAM's top edge is at y = 48.960 um. ``net20146`` runs from the repair
 buffer ``wire20157`` right of the SRAM to loads above its left half, and its
 guides put 44 um of M2 in the global cells just above the edge. The routed
-wire of ``u_parser/net20194`` was read from the trial's database: an M2
-segment on the first track above the edge (y = 48.978 to 48.996 um) and an
-M2-to-M3 via on it, whose M3 enclosure ends at 48.973 um, 13 nm from the
-macro's M3 obstruction (the rule is 18 nm). Among held wires the router
+wire of ``u_parser/net20194`` was read from the database of the second trial
+below, where its marker stayed at x = 81.396 um: an M2 segment on the first
+track above the edge (y = 48.978 to 48.996 um) and an M2-to-M3 via on it,
+the marker spanning 48.960 to 48.973 um, a 13 nm gap to the macro's M3
+obstruction where the rule asks for 18 nm. Among held wires the router
 cannot move the wires beside such a via, and its repair rounds leave the
 marker.
 
