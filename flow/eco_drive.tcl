@@ -115,9 +115,20 @@ set attempts [setting ECO_HELD_ATTEMPTS 8]
 set radius [setting ECO_HELD_RADIUS 0.4]
 set edge [setting ECO_EDGE_BLOCK 0]
 set previous {}
+set unrouted 1
 for {set attempt 1} {1} {incr attempt} {
   file delete -force [report held_routed.odb] [report markers.txt] [report reopen.txt]
   run_python hold_nets.py $database [report held.odb] [report route_nets.txt]
+  # A round whose edits left every net routed (the mending round on a database without a short)
+  # has nothing to lay, and the router stops on the empty guides (DRT-0626): the held route is
+  # left out and the edited database goes on to the finish.
+  if {$attempt == 1 && ![llength [read_names [report route_nets.txt]]]} {
+    puts "eco: no net to route, the held route is left out"
+    write_names [report markers.txt] 0
+    set unrouted 0
+    set reopen {}
+    break
+  }
   if {$edge > 0} {
     run_python macro_edge_blocks.py [report held.odb] $edge
   }
@@ -188,7 +199,9 @@ for {set attempt 1} {1} {incr attempt} {
 # Those wires then change although their nets were not touched, which the round's wire check
 # shows.
 set result [report spliced.odb]
-if {[llength $reopen]} {
+if {!$unrouted} {
+  set result $database
+} elseif {[llength $reopen]} {
   puts "eco: markers left after $attempts held attempts, the last route holds no wire"
   file delete -force [report held_routed.odb] [report reopen.txt]
   set ::env(ECO_HELD_ITERATIONS) 64
