@@ -42,10 +42,10 @@ set congested 0
 set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
 foreach name $names {
   foreach guide [[$block findNet $name] getGuides] {
-    if {[$guide getViaLayer] eq "NULL"} {
-      set box [$guide getBox]
-      set total [expr {$total + max([$box dx], [$box dy])}]
-    }
+    # A guide box is one global cell wide across its direction, so its length less that width is
+    # the run of wire it allows; a via guide is one cell square and adds nothing.
+    set box [$guide getBox]
+    set total [expr {$total + max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
     if {[$guide isCongested]} {
       incr congested
     }
