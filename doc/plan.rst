@@ -1090,8 +1090,17 @@ the latest clock sinks, the worst setup paths and all 239 slew misses of R09.
   and global route the boxes leave less total negative slack (-1,158 against
   -1,642 ps at SS) but an 18.5 ps lower worst slack (-89.0 against -70.5
   ps), and the tree reaches the table SRAMs last, so the stage's hold repair
-  needs 182 buffers at their write data against 13. The boxes are not yet in
-  the flow.
+  needs 182 buffers at their write data against 13.
+- The same boxes through every stage of the flow (R24, a trial,
+  ``flow/trials/parser_boxes/flow.patch``): after the detailed route the
+  extracted block reads -93.3 ps at SS against the built flow's -140.5 ps,
+  but the repair stages close only to -72.3 ps, on the parser's
+  ``emit_buffer`` to ``sum_hold`` path, and the tree ends with 442.5 ps of
+  insertion and 150 ps of skew at SS. Sign-off's slack and port-skew checks
+  fail. With R10 and R20 that is the third attempt that misses, so the span
+  stays open and the boxes stay out of the flow. A further attempt would box
+  ``sum_hold`` and its summer with the window, and give the boxes' branch of
+  the tree its own balancing.
 
 The widths allowed follow from the budgets.
 
@@ -1118,7 +1127,7 @@ the placed database before the tree is built. The 64 um bound on the parser's
 register groups (a register with all its bits) is checked by
 ``make check-parser-span``, which the flow's placement does not pass (142.2 um
 for ``u_parser/w1`` in R13's placement, which the signed-off build keeps) and
-the register boxes of R20 pass.
+the register boxes of R20 and R24 pass.
 
 Pins
 ~~~~

@@ -268,6 +268,17 @@ overflow and DRC are only measured once a tree or routing exists.
      - 9,238.6 without macros
      - :doc:`r23_clean_and_edges`
 
+   * - R24
+     - 182793b (clean checkout, both builds); fb0bcba, 182793b (ECO scripts); trial on 9efa278 with ``flow/trials/parser_boxes/flow.patch``
+     - both builds rebuilt from a clean checkout of the final ECO scripts, byte for byte apart from time stamps (``make signoff``: 26 passed, 2 failed, the own clock checks); release runs: frozen SIGNOFF PASS, ECO SIGNOFF FAIL on the banned-cell `tool:` row; parser register boxes through the whole flow (trial): span met at placement, setup -72.3 ps at SS and port skew 64.0 ps, sign-off FAIL
+     - +6.8 (ECO); -72.3 (trial)
+     - 0 (ECO); -566.9 (trial)
+     - +5.1 (ECO); +5.0 (trial)
+     - 0
+     - 0 (ECO); not run (trial)
+     - 9,238.6 without macros (ECO)
+     - :doc:`r24_clean_final`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each module in a colour of its own
 (written by ``flow/report.tcl`` on the closing run's placed database),
@@ -279,7 +290,8 @@ of ``flow/final.tcl``, scaled to 1,000 pixels with ImageMagick's
 ``r11_worst_paths.txt``, ``r13_worst_paths.txt``, ``r15_worst_paths.txt``,
 ``r17_worst_paths.txt``, ``r19_worst_paths.txt``, ``r21_worst_paths.txt``,
 ``r22_worst_paths.txt`` and ``r23_worst_paths.txt`` the worst setup and hold
-paths of those sign-off runs, and ``signoff.csv`` the figures that ``signoff
+paths of those sign-off runs, ``r24_trial_worst_path.txt`` the worst setup
+path of R24's parser-box trial, and ``signoff.csv`` the figures that ``signoff
 run --record`` wrote (the ``dse`` rows in R21, the ``dse_eco`` rows in R23).
 ``r12_eco_changes.rst``, ``r16_eco_changes.rst``, ``r18_eco_changes.rst``,
 ``r19_eco_changes.rst``, ``r22_eco_changes.rst`` and ``r23_eco_changes.rst``

@@ -20,8 +20,9 @@ slew, LVS, DRC, IR and layout bar of sign-off under the raised capacitance.
 Its sign-off is OPEN on one item that the `signoff` command cannot judge (the
 banned-cell goal, a `tool:` row; the project's own check finds no banned
 cell), and it misses the same two own targets. Release 1.0 is not reached.
-In R23 a clean checkout of 36976a3 rebuilt R21's frozen build and R22's ECO
-build with `make signoff`, byte for byte apart from time stamps.**
+In R24 a clean checkout of 182793b rebuilt R21's frozen build and R23's ECO
+build with `make signoff` in 3 h 36 min, byte for byte apart from time
+stamps (`runs/r24_clean_final.rst`).**
 
 The frozen block's closing run R21 rebuilt it from R17's detailed route (on
 R13's synthesis, placement and clock tree, whose inputs have not changed),
@@ -39,7 +40,8 @@ nets in R15 and R17). In R23 a fresh clone of 36976a3 rebuilt this build
 with `make signoff` in 1 h 24 min on 8 threads: the same final netlist and
 DEF byte for byte, the SPEF apart from its date, the GDS apart from its time
 stamps. Its frozen sign-off and a release run beside it both gave SIGNOFF
-PASS with 29 checks passed (`runs/r23_clean_and_edges.rst`).
+PASS with 29 checks passed (`runs/r23_clean_and_edges.rst`). A clean
+checkout of 182793b repeated that in R24 (`runs/r24_clean_final.rst`).
 
 The late-kit ECO (R23, `runs/r23_clean_and_edges.rst`; R22 in
 `runs/r22_eco.rst`) replaces all 263 banned cells of the frozen build and then
@@ -113,12 +115,13 @@ Figures come from the runs the table names, on 8 threads.
   three attempts (56, 3 and 0 markers) with no route that holds nothing, and
   `make eco-round-wires` passes (0 untouched nets changed, from 106 in R22),
   as do the wire checks of the six later rounds.
-- Both builds from a clean checkout (R23): a fresh clone of 36976a3 ran `make
+- Both builds from a clean checkout (R24): a fresh clone of 182793b ran `make
   signoff` with an empty build folder and home folder, and rebuilt R21's
-  frozen build (1 h 24 min) and R22's ECO build (2 h 12 min beside other
-  runs), each final netlist and DEF byte for byte, SPEF apart from its date
-  and GDS apart from its time stamps; see `runs/r23_clean_and_edges.rst` for
-  its sign-off runs and steps.
+  frozen build (1 h 30 min) and R23's ECO build (1 h 28 min more), each final
+  netlist and DEF byte for byte, the ECO's SPEF apart from its date and its
+  GDS apart from its time stamps. It ended with `26 passed, 2 failed`, the
+  two own clock checks (`runs/r24_clean_final.rst`). R23's clean checkout of
+  36976a3 had rebuilt R21's and R22's builds the same way.
 - The ECO's first round no longer sends its changed nets on detours: their
   guides come from a global route with no rip-up round among the held wires
   (`flow/eco_guides.tcl`). On the same 1,846 nets that gave 25,022 um of
@@ -182,21 +185,29 @@ Figures come from the runs the table names, on 8 threads.
   through placement pass the check at placement (R20,
   `flow/trials/parser_boxes`: widest group 52.8 um, setup at placement -96.0
   against -152.4 ps, at global route -89.0 against -70.5 ps worst and -1,158
-  against -1,642 ps total), but they are not in the flow, since they change
-  the signed-off build from placement on.
+  against -1,642 ps total). Taken through every stage of the flow in a
+  trial (R24, `flow/trials/parser_boxes/flow.patch`), the boxed block ends
+  with setup -72.3 ps at SS (`u_parser/sum_hold[19]`), sign-off's port skew
+  64.0 ps against 50, and 442.5 ps of insertion and 150.0 ps of skew at SS,
+  so sign-off's slack and clocks checks fail (`runs/r24_clean_final.rst`).
+  That is the third attempt to miss after R10's region and R20's boxes
+  judged at global route, and the boxes stay out of the flow.
 - The ECO build's sign-off is OPEN (R23, 28 checks passed) on the
   banned-cell goal alone, since sign-off measures no `banned_cells` figure (a
-  `tool:` row in `signoff/pending`, signoff 1.6d, tried again in R23).
+  `tool:` row in `signoff/pending`, signoff 1.6d, tried again in R23 and
+  R24).
   `scripts/banned_cells.py` stands in (`make eco-banned` finds none on the
   ECO build, and `make eco-banned-fails` on the frozen build fails as it
   must). Its release run (`--release`, which may leave nothing open)
   therefore gives SIGNOFF FAIL.
 - Release runs: the frozen build's gives SIGNOFF PASS with 29 checks passed
   (R19 at c9a54dd, R20 in the clean checkout of 9048c47, R21 at 62cede0, R22
-  at 8cf48ad and R23 in the clean checkout of 36976a3). The ECO build's gives
-  SIGNOFF FAIL with 29 passed (R22's build at ebdb84d and again in the clean
-  checkout of 36976a3, R23's build at a565d2b), failing only the banned-cell
-  goal, the `tool:` row, which a release run may not leave open.
+  at 8cf48ad, R23 in the clean checkout of 36976a3 and R24 in the clean
+  checkout of 182793b). The ECO build's gives SIGNOFF FAIL with 29 passed
+  (R22's build at ebdb84d and again in the clean checkout of 36976a3, R23's
+  build at a565d2b and again in the clean checkout of 182793b in R24),
+  failing only the banned-cell goal, the `tool:` row, which a release run
+  may not leave open.
 - The ECO's clock tree misses the own check as the frozen build's does:
   422.7 ps of insertion at SS, 351.8 ps at TT and 102.5 ps of skew at SS with
   the updated rules (`make eco-clock-check`, R23), 23.3 ps more insertion
@@ -210,9 +221,10 @@ Figures come from the runs the table names, on 8 threads.
   (`flow/eco_mend.tcl`) now lists the nets of every overlap of two signal
   nets' shapes on one layer (`scripts/find_shorts.py`) and routes them
   again, and sign-off passes on its result. The cause in the router is not
-  known, the mending round runs only after every other round, and it fails
-  when its input has no short (its held route then has no net to lay:
-  DRT-0626 in a trial on R22's final ECO database).
+  known, and the mending round runs only after every other round. On an
+  input without a short it now routes nothing and changes nothing (since
+  fb0bcba; R23's trial on R22's final ECO database had stopped with
+  DRT-0626).
 
 ### Known weaknesses
 
@@ -251,11 +263,12 @@ Figures come from the runs the table names, on 8 threads.
   global route with no rip-up round (`flow/eco_guides.tcl`), which leaves the
   overflow among the held wires to the detailed route. The frozen build's
   rounds still use the engine's global route with 50 rip-up rounds.
-- `flow/eco_guides.tcl` prints `0 um of guide boxes` for every round, since
-  it counts only guides without a via layer and every guide has one. The
-  guide lengths in `runs/r22_eco.rst` were read from the round's database
-  outside the flow. The line is left wrong, since mending it would rebuild
-  every ECO stage.
+- The logs of R22's and R23's ECO rounds print `0 um of guide boxes`, since
+  `flow/eco_guides.tcl` then counted only guides without a via layer and
+  every guide has one; the guide lengths in `runs/r22_eco.rst` were read
+  from the round's database outside the flow. Since 182793b the line counts
+  every guide less its one-cell width (25,022 um for the first round's 1,846
+  nets in R24).
 - The M2 blockages along the macro edges (`scripts/macro_edge_blocks.py`)
   take the first M2 track above and below each macro from every net that a
   held route lays, on the strength of R22's markers at one SRAM's top edge;
@@ -280,7 +293,7 @@ Figures come from the runs the table names, on 8 threads.
 
 ## Targets and measured results
 
-| target | limit | frozen build (R21, e84dc0d, on R17's detailed route; rebuilt from a clean checkout of 36976a3 in R23) | ECO build (R23, a565d2b, on R21's final database) | state |
+| target | limit | frozen build (R21, e84dc0d, on R17's detailed route; rebuilt from clean checkouts of 36976a3 in R23 and 182793b in R24) | ECO build (R23, a565d2b, on R21's final database; rebuilt from a clean checkout of 182793b in R24) | state |
 |---|---|---|---|---|
 | core clock `clk` | 1.0 GHz at SS with OCV, 30 ps setup and 8 ps hold uncertainty | setup +1.0 ps at SS, +123.7 at TT, +171.5 at FF; hold +23.2 ps at SS, +12.2 at TT, +5.0 at FF | setup +6.8 ps at SS, +110.3 at TT, +158.4 at FF; hold +19.4 ps at SS, +9.8 at TT, +5.1 at FF | met |
 | ring clock `ring_clk` | 200 MHz, 150 ps setup uncertainty | met at every corner | met at every corner | met |
@@ -312,7 +325,11 @@ passed); for the ECO build, `signoff run signoff/dse_eco.toml -j 6
 R23 (SIGNOFF OPEN, 28 passed; open goals, the `tool:` row of the banned-cell
 figure). `runs/signoff.csv` holds both runs' recorded figures. In R23 the
 clean checkout of 36976a3 gave the frozen build's SIGNOFF PASS (29 passed,
-the `record` check among them) and a release run beside it the same. The own clock
+the `record` check among them) and a release run beside it the same. In R24
+`make signoff` in a clean checkout of 182793b gave the same figures for both
+builds (frozen SIGNOFF PASS, 29 passed; ECO SIGNOFF OPEN, 29 passed, open
+goals), and release runs of both with their own `--out` gave SIGNOFF PASS
+(29 passed) and SIGNOFF FAIL (29 passed, failed goals). The own clock
 checks are `make clock-check` and `make eco-clock-check`.
 
 ## Layout of the repository
@@ -367,7 +384,8 @@ attempts (R22: 68, with the route that holds nothing), its later rounds 1 to
 memory beside the clean checkout's run. R13 is such a run from a clean
 checkout at 9c25f81, R20 one of the frozen half, and R23 one of both builds
 at 36976a3 (4 h 18 min with both sign-offs and all steps, beside R23's ECO
-build). R15 to R17 and R21 were built by `make` in a clone whose build
+build), and R24 one of both builds at 182793b (3 h 36 min, beside a
+placement trial). R15 to R17 and R21 were built by `make` in a clone whose build
 folder began as a copy of an earlier build, so they rebuilt only the stages
 that changed; R22's and R23's ECO by `make` in a clone that held a copy of
 R21's build (the commits are in the records). A
@@ -376,7 +394,10 @@ round's held route about 20 GB at 6 router rounds, and each sign-off run up
 to 9 GB, so no more than one sign-off should run beside a detailed route,
 and never two detailed routes at once unless something pauses one when
 memory runs short (the clean run's was killed so in R20; in R23 two ran
-side by side under such watchers). The
+side by side under such watchers). A paused route keeps its memory: in R24
+a trial's detailed route beside the clean run's was paused and then killed
+by the kernel twice, as its raised OOM score meant it to be, and was run
+again at 4 threads once the clean run's route had ended. The
 thread count is part of every stage's key, so `make THREADS=4` on a built
 folder rebuilds the stages from synthesis on; in R22 a step started that way
 was stopped during the frozen build's repair round, and the folder was put
