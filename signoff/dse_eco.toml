@@ -35,6 +35,7 @@ figure = "eco_changed_percent"
 value = "100.0 * (cells_added + cells_removed + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 10.0
 
-[[goal]]
-figure = "banned_cells"
-max = 0
+# The kit's banned cells are not a sign-off figure. The project's own check counts them on the
+# ECO database of every Vt: make eco-banned, a step of make signoff that fails the run on any
+# banned instance, and make eco-banned-fails, which must fail on the frozen build that still
+# holds them.
