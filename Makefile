@@ -35,7 +35,7 @@ export CORE_SIZE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place ci function ci-flow early check-plan check-plan-fails check-plan-outline-fails check-parser-span model clean FORCE
+.PHONY: all synth floorplan place ci function ci-flow early check-plan check-plan-fails check-plan-outline-fails check-parser-span units-picture model clean FORCE
 all: place
 
 $(BUILD) $(LOGS):
@@ -156,6 +156,12 @@ check-parser-span: place
 # The R09 outline, sized from a 1.6:1 core, must fail the die's aspect.
 check-plan-outline-fails: place
 	! $(OPENROAD) -python scripts/check_plan.py --case tests/cases/plan_bad_outline.json $(BUILD)/3_3_place.odb
+
+# The placed block in each unit's colour, with a legend (runs/units.png). Outside CI: it needs
+# ImageMagick to turn the drawing into a PNG.
+units-picture: place
+	$(OPENROAD) -python scripts/units_picture.py $(BUILD)/3_3_place.odb $(BUILD)/reports/units.svg
+	convert $(BUILD)/reports/units.svg -colors 64 runs/units.png
 
 # PROTOCOL MODELS
 # Outside CI: Debian's rumur generates the checkers.

@@ -280,8 +280,10 @@ overflow and DRC are only measured once a tree or routing exists.
      - :doc:`r24_clean_final`
 
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
-layout of R13 (kept by R15, R17 and R21) with each module in a colour of its own
-(written by ``flow/report.tcl`` on the closing run's placed database),
+layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own
+and a legend of the colours and cell counts (drawn by
+``scripts/units_picture.py`` through ``make units-picture`` on the placed
+database of R24's clean build),
 ``r20_parser_boxes.png`` the placed layout of R20's register-box trial in
 the same colours, ``final.png`` the routed layout of R21's frozen build and
 ``eco_final.png`` that of R23's ECO build (power nets hidden; ``6_final.png``
