@@ -279,6 +279,17 @@ overflow and DRC are only measured once a tree or routing exists.
      - 9,238.6 without macros (ECO)
      - :doc:`r24_clean_final`
 
+   * - R25
+     - 004f33d (release 1.0, on R24's clean build of 182793b)
+     - release 1.0: the banned-cell goal left to the own check; release runs of both builds SIGNOFF PASS (29 and 30 passed), the recorded ECO run SIGNOFF PASS (29 passed)
+     - +1.0 (frozen); +6.8 (ECO)
+     - 0
+     - +5.0 (frozen); +5.1 (ECO)
+     - 0
+     - 0
+     - 9,217.4 (frozen); 9,238.6 (ECO), without macros
+     - :doc:`r25_release`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own
 and a legend of the colours and cell counts (drawn by
