@@ -6,7 +6,9 @@ requirements and working concrete cases through it. Rows DR1 to DR12 come from
 the first round and SR1 to SR3 from a second reading of the plan. Rows PR1 to
 PR9 come from a reading of the plan after the outline was fixed and the clock
 gates were copied at placement (run R10), given only the requirements and the
-plan. Row F5 is
+plan. Rows CR1 to CR11 come from a reading of the plan's third clock-tree
+design (*Clock tree*, Tree from the register centre), given only the
+requirements and the plan, before its first run (R26). Row F5 is
 the finding of *Protocol model of the binding table* that no review row
 covered. Each row gives the case that failed, the fix now in the plan, the
 specification or the RTL, and what covers it now.
@@ -229,4 +231,59 @@ specification or the RTL, and what covers it now.
        (136.96 um).
      - low
      - The plan is corrected.
+     - reading
+   * - CR1
+     - The skew budget leaves out OCV on the roughly 195 ps below the root that two quadrants do not share (about 19.5 ps) and counts 15 ps for the balance pads where the trim leaves up to 25 ps, so it comes to about 84.5 ps against 80 and the 74 ps kept for the frozen build.
+     - high
+     - Open. The trim's window and an OCV line go into the budget once the tree meets its insertion; R26 stopped before the trim.
+     - ``runs/r26_tree_trial.rst``
+   * - CR2
+     - The first H drove four nodes on one 257 um net, about 66 ps of slew at SS at the node inputs, and more with the ECO's capacitance or on M4 and M5.
+     - high
+     - A buffer at every junction of the H-tree (root, halves, quadrants, columns).
+     - R26 (quadrant inputs 144.3 to 170.8 ps at SS on every estimate)
+   * - CR3
+     - The placement estimate (28 ohm/um) reads the trunk and H-tree about 46 ps slow against M6 and M7, and the router has no per-net layer range.
+     - medium
+     - The router's clock range applies to non-leaf clock nets only, so the trial holds them to M6 and M7 and judges the tree on a global route as well.
+     - R26 (13 to 16 ps faster on M6 and M7)
+   * - CR4
+     - Two trunk stages of 95 um take about 84 ps by R21's trunk, not 70.
+     - medium
+     - Open. R26 read 77.7 to 96.0 ps to the root's input.
+     - ``runs/r26_tree_trial.rst``
+   * - CR5
+     - Six of the 16 grid taps fall on SRAMs and move up to 13.8 um, some into channels too narrow to hold them.
+     - medium
+     - Taps stand at the centre of their heads, and a point on an SRAM moves to the nearest free edge that lies on no other SRAM.
+     - R26 (26 taps, moves printed by the tree stage)
+   * - CR6
+     - Taps load 193 to 1,214 registers, so a dense cell's tap drives about 24 heads, and the gate stage's 45 ps comes from a different structure.
+     - medium
+     - At most twelve heads a tap.
+     - R26 (taps with 4 to 12 loads)
+   * - CR7
+     - Sizing the 23 upper buffers recovers at most about 4 ps of the ECO's rise, most of which lies in the gates, group buffers and leaves.
+     - medium
+     - Open. The ECO's recovery is planned on the leaves and heads once the tree is built.
+     - not run
+   * - CR8
+     - The trial takes 74 ps from R21's 5.1 ps skew rise, where the ECO margins keep 72 ps from R09's 8.1 ps.
+     - medium
+     - Open. The stricter 72 ps holds until the trial's own ECO measures its rise.
+     - not run
+   * - CR9
+     - A one-pin SRAM leaf inside a free group is hidden in the group's mean, so the trim does not balance it.
+     - medium
+     - Each SRAM has a group buffer and a leaf of its own, which the trim judges alone.
+     - R26 (10 SRAM groups)
+   * - CR10
+     - The balance pads have no hold condition, and gate copies about 60 ps early need pads of 35 ps or more.
+     - medium
+     - Open. R26 stopped before the trim.
+     - not run
+   * - CR11
+     - The register centre's 18 um offset is said to be taken by longer arms of a symmetric H, whose arms are equal.
+     - low
+     - The sentence is corrected.
      - reading

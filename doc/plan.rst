@@ -1246,6 +1246,137 @@ Clock buffers are SLVT, counted in the 32%.
 ring chain. The insertion and skew limits apply to ``clk``, but the ring port
 registers must also sit near their own mean arrival.
 
+Tree from the register centre (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The present tree spends its insertion in the wrong places. On R21's worst
+path the launch register sits at 336 ps at SS: 103 ps from the pin to the end
+of the trunk at (60, 40) um, 133 ps in five binary levels of the tree builder,
+then 40 ps in the group buffer, 29 in the mid buffer and 30 in the leaf. The
+capture register behind a gate copy sits at 278 ps, because a gate with a light
+mid and leaf is about 60 ps faster than a free group, and the tree builder
+balances only to the gates and group buffers. The tap is also about 280 um
+from the far corner of the registers.
+
+The trial tree is ours from the pin to the leaves, and the tree builder
+builds only ``ring_clk``:
+
+- **Trunk.** Two ``BUFx16f`` run from the southwest pin to the root at the
+  centre of the tap grid, about 190 um (Manhattan), one at the pin and one
+  halfway. The 9,555 ``clk`` registers have their centre of mass at
+  (131.3, 69.1) um and their bounding box centre at (117.5, 73.4) um. The
+  root goes to the bounding box centre, since only there are the arms of a
+  symmetric tree equal. The denser east half then has more heads on its
+  taps, not longer arms.
+- **Distribution.** A two-level H-tree on M6 and M7 reaches 16 taps, one at
+  the centre of each cell of a 4 x 4 grid over the registers' bounding box
+  (cells of 57.6 x 35.6 um). The root buffer drives the first H (115 um
+  across, two arms of 71 um) to four node buffers. Each node buffer drives a
+  second H (58 um across, two arms of 36 um) to four tap buffers. Every tap
+  is 140 um of wire from the root. Each of the 16 cells holds between 193 and
+  1,214 registers on R13's placement, so no tap is empty.
+- **Groups.** Every gate and free group hangs on the tap of the cell that
+  holds its centre. A gate or group buffer drives at most eight leaves, so
+  the mid level goes. A gate with more leaves is copied, and free registers
+  are grouped by cell in groups of at most eight leaves.
+- **Leaves.** Each leaf (``BUFx12f``) drives up to 24 registers within
+  20 um, as now. A gate with one register still drives it through a leaf, so
+  every register sits at the same depth: trunk, root, node, tap, gate or
+  group buffer, leaf.
+- **Balance.** After the tree is built, each group's mean arrival at SS is
+  read on the estimate. A group more than 25 ps ahead of the latest group
+  gets a delay buffer ahead of its gate or group buffer, sized to the gap
+  (``BUFx2`` to ``BUFx4``), one round at a time for up to five rounds. The
+  SRAM clock pins hang on leaves of their own on the nearest free group, at
+  the registers' depth.
+- **Placement.** Every buffer position is computed from the grid and placed
+  by query. A point that falls on an SRAM or its halo moves to the nearest
+  free site, and the move is printed, since it lengthens one arm.
+
+The trunk and the H-tree carry a double-spacing rule, like the present
+trunk. The kit's wire resistance is about 12 ohm/um on M6 and M7, against
+19 to 20 on M4 and M5 and 36 to 46 on M2 and M3. The router places every
+clock net on M4 to M7 and has no per-net layer range, so the trial reads the
+layers it used from the global route and counts the budget with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Wire
+     - Budget at SS (ps)
+   * - trunk, pin to root
+     - 2 ``BUFx16f``
+     - about 190 um, two nets of 95 um
+     - 70
+   * - first H, root to node
+     - 1 ``BUFx16f``
+     - 257 um on one net, 93 um to each node
+     - 45
+   * - second H, node to tap
+     - 1 ``BUFx16f``
+     - 129 um on one net, 46 um to each tap
+     - 35
+   * - tap to gate or group buffer
+     - 1 ``BUFx16f``
+     - up to about 45 um to each of about 12 loads
+     - 40
+   * - gate or group buffer
+     - ``ICGx2`` to ``ICGx5``, ``BUFx8`` to ``BUFx16f``
+     - up to eight leaves within the group
+     - 45
+   * - leaf
+     - ``BUFx12f``
+     - up to 24 registers within 20 um
+     - 30
+   * - total, slowest register
+     -
+     -
+     - 265
+   * - frozen build's own limit, with room for the ECO
+     -
+     -
+     - 326
+
+The stage figures come from R21's extracted tree at SS with 5% OCV, where a
+``BUFx16f`` level with about 100 um of wire took 27 ps, a group buffer 40
+and a leaf 30. The trunk and the first H carry more wire than any R21 stage,
+so they are budgeted higher. Skew is budgeted at 55 ps against the 74 ps
+that leaves room for the ECO: 10 ps between the nearest and farthest load of
+a tap net, 15 ps left by the balance pads, 10 ps between leaf loads, and 20
+ps for the difference between estimate and extraction.
+
+The updated kit raised M2 to M7 capacitance by 12%, which added 23.3 ps of
+insertion and 5.1 ps of skew to R21's tree in R23. The trial tree has fewer
+stages, so more of its delay is wire, and its rise could be larger. We take
+R21's rise as the estimate, so the frozen build must reach 326 ps and 74 ps
+at SS, and the trial's ECO measures the real rise. Should the ECO need more,
+the trunk, H-tree and tap buffers are 23 instances, and sizing them up
+changes far fewer than the 10% of instances that the ECO may change.
+
+The tree is judged at the end of the tree stage on the placement estimate
+(28 ohm/um, calibrated against R09's extraction), then with the clock nets
+routed globally and estimated from the route. If it misses the budget there,
+the levels are read and fixed before any later stage runs.
+
+The review of this design (rows CR1 to CR11 of the design review) changed
+four things before the first run. The H-tree has a buffer at every junction
+(root, two halves, four quadrants, eight columns), where one net per H had
+about 66 ps of slew. Taps stand at the centre of their heads, at most twelve
+heads a tap, since six grid points fell on SRAMs. Each SRAM has a group of
+its own. The router applies its clock layer range only to non-leaf clock
+nets, so ``set_routing_layers -clock M6-M7`` holds the trunk and the H-tree
+to M6 and M7 and leaves the leaves on M2 to M7.
+
+R26 built it (``flow/trials/clock_tree/flow.patch``) on R13's placement. The
+latest register group read 350.8 ps at SS on the placement estimate, 386.3 ps
+on a global route with the clock on M4 to M7 and 416.4 ps with the upper
+nets on M6 and M7, where one quadrant net detoured by the west table stacks.
+The groups spread by 85 to 172 ps before any pad. The tree misses its budget
+at the tree stage, so no later stage has run on it, and the flow keeps
+release 1.0's tree.
+
 Power grid and IR drop
 ----------------------
 

@@ -290,6 +290,17 @@ overflow and DRC are only measured once a tree or routing exists.
      - 9,217.4 (frozen); 9,238.6 (ECO), without macros
      - :doc:`r25_release`
 
+   * - R26
+     - 0c3004d with ``flow/trials/clock_tree/flow.patch`` (trial, R24's placement)
+     - clock tree from the register centre (H-tree with junction buffers, taps at their heads' centres), built and judged at the tree stage only: latest register group 350.8 ps at SS on the placement estimate and 386.3 to 416.4 ps on global routes against the 326 ps budget, so no later stage ran
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r26_tree_trial`
+
 Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own
 and a legend of the colours and cell counts (drawn by

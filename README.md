@@ -27,8 +27,10 @@ and skew limits**, which sign-off does not measure and our own check
 399.4 ps of insertion and 97.4 ps of skew at SS (frozen) and 422.7 ps and
 102.5 ps (ECO), against 350 and 80. Two tree designs missed: R09's own
 trunk, and R11's three-buffer trunk with copied gates (365.4 ps and 69.4 ps,
-the best), which R13 repeated on a new placement. A third design is the next
-work. The plan's parser register span is also missed. Both items stand in
+the best), which R13 repeated on a new placement. A third design, a tree
+from the register centre, is a trial (R26, `runs/r26_tree_trial.rst`): it
+misses its budget at the tree stage, 350.8 ps at the latest register group
+on the placement estimate, so no later stage has run on it. The plan's parser register span is also missed. Both items stand in
 `signoff/pending`.
 
 ## Targets
