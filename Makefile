@@ -35,7 +35,7 @@ export CORE_SIZE
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place ci function ci-flow early check-plan check-plan-fails check-plan-outline-fails check-parser-span units-picture model clean FORCE
+.PHONY: all synth floorplan place ci function ci-flow early check-plan check-plan-fails check-plan-outline-fails check-parser-span units-picture tree-picture model clean FORCE
 all: place
 
 $(BUILD) $(LOGS):
@@ -162,6 +162,14 @@ check-plan-outline-fails: place
 units-picture: place
 	$(OPENROAD) -python scripts/units_picture.py $(BUILD)/3_3_place.odb $(BUILD)/reports/units.svg
 	convert $(BUILD)/reports/units.svg -colors 64 runs/units.png
+
+# The clock tree of the register-centre trial (flow/trials/clock_tree), drawn from a database that
+# the trial's tree stage wrote.
+TREE_ODB ?= $(BUILD)/4_1_tree.odb
+tree-picture:
+	mkdir -p $(BUILD)/reports
+	$(OPENROAD) -python scripts/tree_picture.py $(TREE_ODB) $(BUILD)/reports/tree.svg
+	convert $(BUILD)/reports/tree.svg -colors 64 runs/r27_tree.png
 
 # PROTOCOL MODELS
 # Outside CI: Debian's rumur generates the checkers.

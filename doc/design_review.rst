@@ -235,8 +235,8 @@ specification or the RTL, and what covers it now.
    * - CR1
      - The skew budget leaves out OCV on the roughly 195 ps below the root that two quadrants do not share (about 19.5 ps) and counts 15 ps for the balance pads where the trim leaves up to 25 ps, so it comes to about 84.5 ps against 80 and the 74 ps kept for the frozen build.
      - high
-     - Open. The trim's window and an OCV line go into the budget once the tree meets its insertion; R26 stopped before the trim.
-     - ``runs/r26_tree_trial.rst``
+     - Open. The trim's window and an OCV line go into the budget once the tree meets its insertion. R27 ran the trim, and the skew at SS after it was 33.4 ps on the placement estimate and 55.2 ps on a global route (both with OCV), but the tree missed its insertion, so nothing was extracted.
+     - ``runs/r27_tree_trial.rst``
    * - CR2
      - The first H drove four nodes on one 257 um net, about 66 ps of slew at SS at the node inputs, and more with the ECO's capacitance or on M4 and M5.
      - high
@@ -250,8 +250,8 @@ specification or the RTL, and what covers it now.
    * - CR4
      - Two trunk stages of 95 um take about 84 ps by R21's trunk, not 70.
      - medium
-     - Open. R26 read 77.7 to 96.0 ps to the root's input.
-     - ``runs/r26_tree_trial.rst``
+     - Confirmed, not fixed. R26 read 77.7 to 96.0 ps to the root's input, and R27 77.5 to 96.0 ps. It is part of the third design's miss.
+     - ``runs/r27_tree_trial.rst``
    * - CR5
      - Six of the 16 grid taps fall on SRAMs and move up to 13.8 um, some into channels too narrow to hold them.
      - medium
@@ -261,16 +261,16 @@ specification or the RTL, and what covers it now.
      - Taps load 193 to 1,214 registers, so a dense cell's tap drives about 24 heads, and the gate stage's 45 ps comes from a different structure.
      - medium
      - At most twelve heads a tap.
-     - R26 (taps with 4 to 12 loads)
+     - R26 (taps with 4 to 12 loads); R27 (six heads a tap was slower on the global route)
    * - CR7
      - Sizing the 23 upper buffers recovers at most about 4 ps of the ECO's rise, most of which lies in the gates, group buffers and leaves.
      - medium
-     - Open. The ECO's recovery is planned on the leaves and heads once the tree is built.
+     - Open. The ECO's recovery is planned on the leaves and heads once the tree is built. The third design missed at the tree stage (R27), so no ECO ran on it.
      - not run
    * - CR8
      - The trial takes 74 ps from R21's 5.1 ps skew rise, where the ECO margins keep 72 ps from R09's 8.1 ps.
      - medium
-     - Open. The stricter 72 ps holds until the trial's own ECO measures its rise.
+     - Open. The stricter 72 ps holds until the trial's own ECO measures its rise. No ECO ran on the trial (R27).
      - not run
    * - CR9
      - A one-pin SRAM leaf inside a free group is hidden in the group's mean, so the trim does not balance it.
@@ -280,8 +280,8 @@ specification or the RTL, and what covers it now.
    * - CR10
      - The balance pads have no hold condition, and gate copies about 60 ps early need pads of 35 ps or more.
      - medium
-     - Open. R26 stopped before the trim.
-     - not run
+     - Open. R27's trim added 629 pads, and the tree stage's hold repair then left a worst hold slack of +12.5 ps on the placement estimate. No routed build confirms it.
+     - ``runs/r27_tree_trial.rst``
    * - CR11
      - The register centre's 18 um offset is said to be taken by longer arms of a symmetric H, whose arms are equal.
      - low

@@ -1377,6 +1377,32 @@ The groups spread by 85 to 172 ps before any pad. The tree misses its budget
 at the tree stage, so no later stage has run on it, and the flow keeps
 release 1.0's tree.
 
+R27 read R26's groups and changed three things below the taps. Gates with four
+leaves or more take the kit's ``ICGx5p33DC`` to ``ICGx8DC``, whose output
+stage is about a third faster at the heads' loads. Gates with two or three
+leaves take ``ICGx4`` and ``ICGx5``, and free groups ``BUFx12f``. A head drives
+at most eight leaves within 30 um, so no head net spans the 44 x 52 um of R26's
+widest copies. ``flow/route.tcl`` holds the non-leaf clock nets to M6 and M7.
+Ten forms were judged at the tree stage. Taps at the grid cell centres and
+an H without columns were slower on the placement estimate. Taps at the
+cell centres, fewer heads a tap and a shorter head span were slower on the
+global route. Both estimates were calibrated on R21's final
+database, where the placement estimate reads 10.9 ps and the global route 27.3
+ps above the extraction. The best form then ran through the trim and the
+tree stage's repair. Its insertion at SS is 377.0 ps on the placement
+estimate and 356.5 ps on the global route, which is 366.1 and 329.2 ps less the
+offsets. Its skew is 33.4 and 55.2 ps. Insertion misses the 326 ps budget on
+both estimates, so no later stage counts. Before the trim, the global route
+read 343.0 ps and 73.4 ps, within both budgets less the offset. But the trim,
+timed on the placement estimate, padded the wrong groups for the route. The six buffer levels above the taps take
+197.6 to 229.2 ps on the route, where the budget gave them 150. The router's
+one clock layer range also holds the heads' and the trim pads' nets (about
+1,050 nets) to M6 and M7. Over the table stacks these compete with the
+east-west traffic on M6, and the flow's global route could not clear the
+overflow in 50 extra rounds. This is the third tree design to miss, with
+R09's and R11's. Release 1.0's tree stays in the flow, and the trial is
+recorded in ``runs/r27_tree_trial.rst``.
+
 Power grid and IR drop
 ----------------------
 

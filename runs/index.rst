@@ -301,7 +301,19 @@ overflow and DRC are only measured once a tree or routing exists.
      -
      - :doc:`r26_tree_trial`
 
-Files: ``placed.png`` is the placed layout of R03, ``units.png`` the placed
+   * - R27
+     - e5e46f3 with ``flow/trials/clock_tree/flow.patch`` (trial, R24's placement)
+     - the same tree with stronger gates, heads of at most eight leaves within 30 um and the upper clock nets on M6 and M7, ten forms judged at the tree stage, the best (F) taken through the trim and the tree stage's repair: insertion 377.0 ps at SS on the placement estimate and 356.5 ps on a global route (366.1 and 329.2 ps less the estimates' offsets on R21) against 326 ps, skew 33.4 and 55.2 ps; the third design misses, so no later stage counts
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r27_tree_trial`
+
+Files: ``placed.png`` is the placed layout of R03, ``r27_tree.png`` the
+clock tree of R27's trial tree stage (``make tree-picture``), ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own
 and a legend of the colours and cell counts (drawn by
 ``scripts/units_picture.py`` through ``make units-picture`` on the placed

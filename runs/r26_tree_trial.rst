@@ -4,7 +4,7 @@ R26 A tree from the register centre, judged at the tree stage (trial)
 R26 is the first run of the third clock-tree design, derived in the plan
 (*Clock tree*, Tree from the register centre). It is a trial. The flow's
 default stays release 1.0's tree, and the trial's change to
-``flow/cts.tcl`` is kept as ``flow/trials/clock_tree/flow.patch`` against
+``flow/cts.tcl`` is kept as ``flow/trials/clock_tree/flow.patch`` (in the form R26 ran, at e5e46f3; R27 replaced it) against
 0c3004d. It ran in a clone of 0c3004d on the placed database of R24's clean
 build (``3_3_place.odb``, R13's placement), at 8 threads. The tree stage
 stopped after the tree was built (``CTS_STOP_BUILT=1``, which writes

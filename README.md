@@ -28,9 +28,12 @@ and skew limits**, which sign-off does not measure and our own check
 102.5 ps (ECO), against 350 and 80. Two tree designs missed: R09's own
 trunk, and R11's three-buffer trunk with copied gates (365.4 ps and 69.4 ps,
 the best), which R13 repeated on a new placement. A third design, a tree
-from the register centre, is a trial (R26, `runs/r26_tree_trial.rst`): it
-misses its budget at the tree stage, 350.8 ps at the latest register group
-on the placement estimate, so no later stage has run on it. The plan's parser register span is also missed. Both items stand in
+from the register centre with its own H-tree on M6 and M7, was tried in R26
+and R27 (`runs/r27_tree_trial.rst`, `flow/trials/clock_tree/`). It also
+misses, at the tree stage. Its best form reads 356.5 ps of insertion and
+55.2 ps of skew at SS on a global route, or 329.2 ps less the estimate's
+offset on R21's extraction, against the 326 ps that leaves room for the ECO.
+So release 1.0 stays the released build. The plan's parser register span is also missed. Both items stand in
 `signoff/pending`.
 
 ## Targets
@@ -77,7 +80,9 @@ figure is sign-off's. Power on the workload run is 94.2 mW (frozen) and
 - The router laid two shorts it did not report; the ECO's mending round finds
   and reroutes them, the cause is unknown; `runs/r23_clean_and_edges.rst`.
 - The ECO repeats parts of the frozen engine (`flow/eco_drive.tcl`,
-  `eco_guides.tcl`, `eco_skew.tcl`) so that the frozen stages keep their keys;
+  `eco_guides.tcl`, `eco_skew.tcl`) so that the frozen stages keep their keys.
+  Folding them into the engine would rebuild those stages, which only a new
+  tree would justify, and the third tree design missed (R27);
   `doc/plan.rst`, Routing the ECO's changed nets.
 - SRAM timing and power rest on typical-only views with a doubled derate.
 - The RTL match of the ECO netlist holds 20 of 30,738 compare points by
