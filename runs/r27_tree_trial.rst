@@ -213,8 +213,9 @@ pads drive heads, so 1,050 or so non-leaf clock nets (trunk and H-tree,
 taps, heads and pads) were held to M6 and M7. Release 1.0's global route
 clears its overflow in 10 extra rounds (R24's clean build). This one still had overflow after 49 extra
 rounds (about 20 minutes). The router then dropped the double-spacing rule of
-``clock_quadrant_0_1_clk`` and started 50 more rounds. The run was left
-going, but it is not part of the judgement.
+``clock_quadrant_0_1_clk`` and started 50 more rounds. It was stopped
+at the 23rd of those, about 30 minutes after the router started, with the
+overflow not cleared. It is not part of the judgement.
 
 Cause of the miss
 -----------------
