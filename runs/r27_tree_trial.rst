@@ -217,6 +217,26 @@ rounds (about 20 minutes). The router then dropped the double-spacing rule of
 at the 23rd of those, about 30 minutes after the router started, with the
 overflow not cleared. It is not part of the judgement.
 
+Two probes after the judgement
+------------------------------
+
+Both are in the patch behind settings that are off by default. Neither
+helped, and neither is understood in full.
+
+- ``TREE_HOLD=upper`` types the 44 tap nets and the 357 head nets as signal
+  nets after the build, so that only the 17 trunk, H-tree and column nets
+  should be held to M6 and M7. The database kept the type (``clock_tap_3_clk``
+  read back as a signal net), but the global route gave the same figures as
+  F's to the tenth of a picosecond (sinks 269.6 to 343.0 ps) and still
+  finished with congestion. So in this build the router does not decide its
+  clock nets by the net's type alone.
+- ``TREE_TRIM=leaves`` replaces the pads with weaker leaves, timed on a global
+  route. A group more than 10 ps ahead of the latest took the next weaker
+  leaf buffer, a round at a time. After five rounds (950 to 893 leaves a
+  round), 891 of the 986 leaves were ``BUFx2``, yet the earliest group mean
+  had moved from 251.0 to 243.0 ps, not later. The cause was not found, and
+  the probe was stopped during its timing repair.
+
 Cause of the miss
 -----------------
 
