@@ -25,12 +25,12 @@ The block is **not signed off against the specification's clock insertion
 and skew limits**, which sign-off does not measure and our own check
 (`make clock-check`, `make eco-clock-check`) does. The best figures are
 399.4 ps of insertion and 97.4 ps of skew at SS (frozen) and 422.7 ps and
-102.5 ps (ECO), against 350 and 80. Two tree designs missed: R09's own
-trunk, and R11's three-buffer trunk with copied gates (365.4 ps and 69.4 ps,
-the best), which R13 repeated on a new placement. A third design, a tree
-from the register centre with its own H-tree on M6 and M7, was tried in R26
-and R27 (`runs/r27_tree_trial.rst`, `flow/trials/clock_tree/`). It also
-misses, at the tree stage. Its best form reads 356.5 ps of insertion and
+102.5 ps (ECO), against 350 and 80. Three tree designs have missed. The
+first two were R09's own trunk, and R11's three-buffer trunk with copied
+gates (365.4 ps and 69.4 ps, the best), which R13 repeated on a new
+placement. The third, a tree from the register centre with its own H-tree on
+M6 and M7, was tried in R26 and R27 (`runs/r27_tree_trial.rst`,
+`flow/trials/clock_tree/`), and it misses at the tree stage. Its best form reads 356.5 ps of insertion and
 55.2 ps of skew at SS on a global route, or 329.2 ps less the estimate's
 offset on R21's extraction, against the 326 ps that leaves room for the ECO.
 So release 1.0 stays the released build. The plan's parser register span is also missed. Both items stand in
