@@ -209,6 +209,8 @@ module dse_learner (
   logic [DEPTH-1:0] compare_match;
   logic [DEPTH-1:0] compare_q;
   logic [INDEX_BITS-1:0] compare_index;
+  logic [DEPTH-1:0] renew_match;
+  logic [INDEX_BITS-1:0] renew_index;
   key_t compare_key;
   addr_t compare_addr;
 
@@ -271,6 +273,12 @@ module dse_learner (
 
   assign compare_index = first_set(compare_q);
 
+  // A renewal updates only entries whose binding is not yet in the table. The key of a
+  // retiring or freed entry is in the table, so its renewal takes the table path and no entry
+  // goes back to pending outside the victim reserve.
+  assign renew_match = compare_q & (entry_pending | entry_parked);
+  assign renew_index = first_set(renew_match);
+
   always_comb begin
     compare_addr = '0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -331,7 +339,7 @@ module dse_learner (
 
     case (state)
       PREP_D: begin
-        if ((request_q.op == OP_LEARN) & (compare_q != '0)) begin
+        if ((request_q.op == OP_LEARN) & (renew_match != '0)) begin
           act_update = 1'b1;
           respond = 1'b1;
           respond_result = RESULT_RENEWAL;
@@ -341,7 +349,7 @@ module dse_learner (
       EVAL: begin
         if (op_frame & (request_q.op == OP_LEARN)) begin
           // The stash is matched again on the read data
-          if (compare_q != '0) begin
+          if (renew_match != '0) begin
             act_update = 1'b1;
             respond = 1'b1;
             respond_result = RESULT_RENEWAL;
@@ -427,12 +435,14 @@ module dse_learner (
     logic way_q;
     logic hit_free;
     logic hit_match;
+    logic hit_renew;
     logic hit_op;
 
     assign hit_free = free_index == INDEX_BITS'(i);
     assign hit_match = compare_index == INDEX_BITS'(i);
+    assign hit_renew = renew_index == INDEX_BITS'(i);
     assign hit_op = op_entry == INDEX_BITS'(i);
-    assign write_entry = ((act_allocate | act_victim) & hit_free) | (act_update & hit_match);
+    assign write_entry = ((act_allocate | act_victim) & hit_free) | (act_update & hit_renew);
 
     dse_clock_gate u_entry_gate (
       .clk(clk),
@@ -456,7 +466,7 @@ module dse_learner (
       end else if (act_allocate & hit_free) begin
         kicks_q <= '0;
         way_q <= 1'b0;
-      end else if ((act_update | act_revive) & hit_match & (entry_state[i] == RETIRING)) begin
+      end else if (act_revive & hit_match & (entry_state[i] == RETIRING)) begin
         kicks_q <= '0;
       end
     end
@@ -475,8 +485,8 @@ module dse_learner (
       end else begin
         if ((act_allocate | act_victim) & hit_free) begin
           entry_state[i] <= PENDING;
-        end else if ((act_update | act_revive) & hit_match) begin
-          if ((entry_state[i] == RETIRING) | (act_update & (entry_state[i] == FREE))) begin
+        end else if (act_revive & hit_match) begin
+          if (entry_state[i] == RETIRING) begin
             entry_state[i] <= PENDING;
           end
         end else if (act_clear & hit_op) begin
@@ -696,7 +706,7 @@ module dse_learner (
           learn_table_write <= 1'b1;
           if (op_frame & (request_q.op == OP_LEARN)) begin
             write_zero <= 1'b0;
-            if (compare_q != '0) begin
+            if (renew_match != '0) begin
               state <= IDLE;
               learn_table_active <= 1'b0;
             end else if (match_q != 4'b0000) begin

@@ -88,6 +88,7 @@ module dse_rx
   logic [6:0] beat_count_next;
   logic       target;                     // buffer of the next or open frame
   logic [1:0] full;
+  logic [1:0] taken;                      // committed, record may still be on its way
 
   logic       first_beat;
   logic       stall;
@@ -99,7 +100,7 @@ module dse_rx
   logic       cut;
 
   assign first_beat = main_user.sof;
-  assign stall = first_beat & ~frame_open & full[target];
+  assign stall = first_beat & ~frame_open & taken[target];
   assign consume = main_valid & ~stall;
   assign beat_index = first_beat ? 7'd0 : beat_count;
   assign store_beat = consume & (first_beat | (frame_open & ~beat_count[6]));
@@ -302,11 +303,15 @@ module dse_rx
   end
 
   // OWNERSHIP
+  // A buffer is taken from its commit, two cycles before the walk sees it full, so that a
+  // frame of one beat cannot flip the target back onto a buffer still waiting for its record.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       full <= 2'b00;
+      taken <= 2'b00;
     end else begin
       full <= (full | ({1'b0, commit_2} << commit_buffer_2)) & ~(walk_release | emit_release);
+      taken <= (taken | ({1'b0, commit} << target)) & ~(walk_release | emit_release);
     end
   end
 
