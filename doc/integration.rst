@@ -100,7 +100,7 @@ master must follow these rules.
 - Keep one command outstanding, and after each response wait at least eight
   ``ring_clk`` cycles before the next command to the same engine. The node
   needs them to see the core's acknowledge fall before it takes a new
-  command, and a command sent earlier is answered BUSY.
+  command, and a command sent earlier may be answered BUSY.
 - Retry a command answered BUSY or ERROR. ERROR means the engine's core is in
   reset or clearing its table, which lasts under 300 ns after its reset.
 - Time out a command with no response. A ring reset drops the command in

@@ -74,13 +74,16 @@ Core reset alone
 - ``sg_req_ready`` falls in that cycle. Requests accepted before it drain and
   are each answered, six cycles after acceptance, with ``sg_rsp_hit`` = 0.
 - Registers return to their reset values and every counter to 0. The table
-  and stash are emptied.
+  and stash are emptied. Frames held in the two buffers are discarded.
 - After the synchronized reset is released, the table is cleared by writing
   all 256 bucket addresses, one a cycle, in 256 consecutive cycles.
   ``sg_req_ready`` rises in the cycle after the clear ends, and
   ``s_axis_tready`` two cycles after ``sg_req_ready``.
 - The ring keeps forwarding words. A command addressed to this engine while
   its core is in reset, or clearing, is answered at once with status ERROR.
+  A command already taken when a core reset begins is answered OK if the core
+  completed it first, else ERROR. In both cases the reset then returns the
+  registers to their reset values.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -129,11 +132,13 @@ Frame streams
 - A frame starts with a 14-byte Ethernet header: destination MAC in bytes 0
   to 5, source MAC in bytes 6 to 11, EtherType in bytes 12 and 13. The
   classifier has removed the VLAN tags.
-- A received frame is at most 2,048 bytes (64 beats). A longer one is
+- A received frame is 14 to 2,048 bytes (one to 64 beats). A longer one is
   dropped whole and counted in DROP_OVERSIZE. Insertion can make a frame on
   ``m_axis`` up to 47 bytes longer (2,095 bytes).
 - Frames leave in the order in which they arrived, but for dropped ones.
 - ``s_axis_tready`` is low while neither of the two frame buffers is free.
+  A buffer is free again once its frame has been read out towards ``m_axis``,
+  so with ``m_axis_tready`` low more than two short frames may be taken.
   A third frame arriving with both buffers full waits on ``s_axis`` and is not
   dropped.
 - ``m_axis_tready`` may be low at any time; the frame then waits, and once
@@ -143,7 +148,8 @@ Frames cut by a reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 - A beat with ``sof`` = 1 while a frame is open on ``s_axis`` ends the open
-  frame: it is discarded and counted in DROP_CUT, and the new frame starts.
+  frame, and the new frame starts. The cut frame is discarded and counted in
+  DROP_CUT only, whatever its length so far.
 - Beats that arrive without an open frame and with ``sof`` = 0 are discarded up
   to and including the next ``tlast``, and that frame is counted in DROP_CUT.
   This is how the remainder of a frame cut by a core reset is removed.
@@ -162,12 +168,13 @@ start of the frame.
    * - DHCPv4
      - EtherType 0x0800, version 4, IHL 5, protocol 17, no fragment (MF 0 and
        offset 0), UDP source and destination ports each 67 or 68, IPv4 total
-       length and UDP length consistent with the frame, UDP length at least
-       248, magic cookie 0x63825363 at UDP payload offset 236
+       length equal to the UDP length plus 20 and at most the frame length
+       less 14, UDP length at least 248, magic cookie 0x63825363 at UDP
+       payload offset 236
    * - DHCPv6
      - EtherType 0x86DD, version 6, next header 17, UDP destination port 547
-       (upstream) or 546 (downstream), payload and UDP length consistent with
-       the frame, UDP length at least 12
+       (upstream) or 546 (downstream), payload length equal to the UDP length
+       and at most the frame length less 54, UDP length at least 12
    * - other
      - anything else, forwarded unchanged and not counted as DHCP
 
@@ -175,10 +182,12 @@ The UDP header starts at byte 34 (IPv4) or 54 (IPv6). DHCPv4 options start at
 byte 282, DHCPv6 options at byte 66. Bytes after the UDP datagram's end
 (Ethernet padding) are carried unchanged after it.
 
-A DHCP frame is malformed when an option's length runs past the UDP
-datagram's end, or a DHCPv4 frame has no End option (255), or a DHCPv4 frame
-has no message-type option (53). A malformed DHCP frame is dropped and
-counted in DROP_MALFORMED, ahead of any other rule below.
+A DHCP frame is malformed when an option, its code and length fields
+included, runs past the UDP datagram's end, or a DHCPv4 frame has no End
+option (255), or a DHCPv4 frame has no message-type option (53). A malformed
+DHCP frame is dropped and counted in DROP_MALFORMED, ahead of any other rule
+below. The walk ends at the End option, and the bytes after it are padding.
+Of two message-type options, the first counts.
 
 Upstream frames
 ~~~~~~~~~~~~~~~
@@ -204,10 +213,11 @@ Upstream frames
    * - DHCPv6 Release (8) or Decline (9)
      - as other DHCPv6, and a remove
 
-Downstream frames leave unchanged. A DHCPv4 ACK and a DHCPv6 Reply can give
-a learn or a remove. An upstream Release or Decline removes whenever it is
-forwarded, also under OPT82_PASS. A DHCPv4 DECLINE without option 50 gives no
-remove. Relay messages (types 12 and 13) are not walked.
+A server or relay message is dropped as DROP_SPOOF, whether or not it holds
+option 82. Downstream frames leave unchanged. A DHCPv4 ACK and a DHCPv6 Reply
+can give a learn or a remove. An upstream Release or Decline removes whenever
+it is forwarded, also under OPT82_PASS. A DHCPv4 DECLINE without option 50
+gives no remove. Relay messages (types 12 and 13) are not walked.
 
 Option 82
 ~~~~~~~~~
@@ -310,8 +320,13 @@ Operations
    * - upstream DHCPv6 Release or Decline
      - remove, matching the first two IAADDRs of IA_NA
 
-A remove matches a binding of the same key whose address equals one of the
-given addresses. When CTRL.LEARN is 0, frames pass with no learn or remove.
+IAADDRs are taken from every IA_NA of the message, in order. A remove
+matches a binding of the same key whose address equals one of the given
+addresses.
+
+When CTRL.LEARN is 0, frames pass with no learn or remove. CTRL.LEARN is read
+when a frame's walk starts and again when its learn or remove starts, and the
+frame learns or removes only if it was 1 both times.
 
 Visibility and ordering
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +380,7 @@ Leases and aging
 - The time base is a 16-bit count of ticks. A tick is PRESCALE + 1 cycles of
   ``clk``. Software sets PRESCALE + 1 to 2^TICK_SHIFT seconds of ``clk`` cycles,
   so the tick is 2^TICK_SHIFT seconds (TICK_SHIFT 0 to 6, a tick of up to
-  64 s).
+  64 s). The time base counts whatever CTRL.AGING is.
 - A lease of S seconds gives T = ceil(S / 2^TICK_SHIFT) ticks, limited to
   LEASE_CLAMP, and the expiry is the time base plus T, modulo 2^16. A lease of
   0xFFFFFFFF is infinite and sets the never-expires bit instead.
@@ -374,7 +389,9 @@ Leases and aging
 - When CTRL.AGING is 1, the sweep checks one bucket address and one stash
   entry every SWEEP_RATE cycles, in order, and evicts every expired binding
   it finds (EVICTIONS). An expired binding is therefore evicted within
-  256 x SWEEP_RATE cycles of its expiry; until then lookups still return it.
+  256 x SWEEP_RATE cycles of its expiry. Until then lookups still return it,
+  unless a learn of a new key has taken its slot, which EVICTIONS does not
+  count.
 - LEASE_CLAMP must be at most 2^15 − 1 less one sweep period in ticks, so that
   no binding appears current again after wrapping. A 7-day lease (604,800 s)
   then needs a tick of at least 18.5 s, so TICK_SHIFT = 5 (32 s).
@@ -485,8 +502,9 @@ and a data word.
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits in the core domain. Counters wrap. A write to a
-counter clears it. When a ring write and a counter increment meet in one
+All registers are 32 bits in the core domain. Bits outside a register's
+fields read 0, and every field reads back as written. Counters wrap. A write
+to a counter clears it. When a ring write and a counter increment meet in one
 cycle, the write takes effect and that increment is lost. Writes to ID,
 STATUS and TIME, and any access to an unmapped address, answer DECODE with
 read data 0 and change nothing.
@@ -524,7 +542,9 @@ read data 0 and change nothing.
      - PRESCALE_HI
      - RW
      - 0
-     - [3:0] PRESCALE [35:32]; a write commits both halves
+     - [3:0] PRESCALE [35:32]; a write commits both halves, and the committed
+       PRESCALE applies at once, so the next tick comes within PRESCALE + 1
+       cycles of the commit
    * - 0x005
      - TICK_SHIFT
      - RW
@@ -534,7 +554,8 @@ read data 0 and change nothing.
      - SWEEP_RATE
      - RW
      - 0x0400
-     - [15:0] cycles between sweep steps; values below 64 act as 64
+     - [15:0] cycles between sweep steps; values below 64 act as 64, and a
+       new value applies from the end of the running period
    * - 0x007
      - LEASE_CLAMP
      - RW
@@ -560,7 +581,8 @@ read data 0 and change nothing.
      - FRAMES_IN
      - RC
      - 0
-     - frames that ended with ``tlast`` on ``s_axis``
+     - frames that began with ``sof`` and ended with ``tlast`` on ``s_axis``,
+       dropped ones included
    * - 0x011
      - FRAMES_OUT
      - RC

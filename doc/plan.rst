@@ -266,12 +266,13 @@ of a pending entry (or of a parked entry after an eviction). The rules below
 include the rule changes of the findings F1 to F6 of *Protocol model of the
 binding table*.
 
-#. A learn is first matched against the stash. A learn of a key held in the
-   stash updates that entry, is resolved at once and needs no table access.
-   When the entry is retiring, it goes back to pending with its kick count at
-   0 and is written again, so the update wins over the write that has already
-   taken the old data (F4). An entry is freed only when the table holds its
-   latest contents.
+#. A learn is first matched against the stash. A learn of a key held in a
+   pending or parked entry updates that entry, is resolved at once and needs
+   no table access. The key of a retiring entry, or of one freed since the
+   match, is already in the table, so its learn goes on to the buckets and is
+   written in place (rule 3). The learner runs one operation at a time, so a
+   renewal never meets the write of its own entry (F4). An entry is freed
+   only when the table holds its latest contents.
 #. Otherwise both buckets are read, and the learn is matched against the stash
    again on the read data, because the operation ahead of it may have kicked
    that very key into the stash (F3).
@@ -284,12 +285,15 @@ binding table*.
    at least two are free, and is resolved then. With fewer than two free it is
    refused when every occupied entry is parked. Otherwise it waits, and the
    learner carries on with insertions until the stash changes.
-#. Insertion reads both buckets and fills, in order, the slot with the same
-   key, a free slot or an expired slot. With both buckets full it moves the
-   binding of one slot in the entry's kick way into a free entry before the
-   write that overwrites it, and the victim later tries its other way. When
-   no entry is free, the kick waits and the insertion is tried again later
-   (F6). After ``KICK_LIMIT`` (8) kicks the entry in hand parks.
+#. Insertion reads both buckets and fills the slot with the same key, else
+   the first free or expired slot, way 0 first and then slot 0. With both
+   buckets full it moves the binding of one slot in the entry's kick way into
+   a free entry before the write that overwrites it, and the victim later
+   tries its other way. When no entry is free, the kick waits and the
+   insertion is tried again later (F6). Only a victim takes the last free
+   entry and no renewal makes an entry pending, so an entry is then retiring
+   and the wait ends with its release. After ``KICK_LIMIT`` (8) kicks the
+   entry in hand parks.
 #. A victim whose key is already in the stash is dropped as the older copy.
    If that entry is retiring it goes back to pending.
 #. A remove is matched against the stash by key and by one of its addresses,
@@ -1231,7 +1235,9 @@ the last failing endpoints, ``u_lookup/u_address_gate/u_icg_1``, had 211 data
 pins short of a pad's hold slack on paths from other groups on R13's routed
 database, so useful skew does not reach it without a hold repair that large.
 
-Clock wires are estimated at 28 ohm/um and 0.172 fF/um. On R09 this gave the
+Clock wires are estimated at 28 ohm/um and at 1.19 times the clock wire
+capacitance of the kit that is loaded, which is 0.172 fF/um on the installed
+kit and follows the late-kit update in the ECO. On R09 this gave the
 extracted insertion at SS within 0.1 ps. On R11 the same estimate read 395.3
 ps where extraction gave 364.5, 31 ps high, because the three-buffer trunk
 and the shorter leaves of the copied gates moved more of the tree onto M4 to

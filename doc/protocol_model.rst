@@ -360,7 +360,8 @@ expired slot and retires, and the next insertion of k3 needs a kick.
 
 Rule: a kick that finds no free entry waits, and it may only do so while some
 entry is retiring. The model checks that this always holds, so the wait is
-bounded by the release delay.
+bounded by the release delay. In the RTL it holds because no renewal returns
+an entry to pending (see Differences from the RTL).
 
 F7 The single-owner rule does not hold as written
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,7 +465,7 @@ Each counterexample is written for the top-level testbench in
 Differences from the RTL
 ------------------------
 
-The learner as built is stricter than the message model in three places, so the
+The learner as built is stricter than the message model in four places, so the
 model covers more interleavings than the RTL can produce, and not the other way
 round:
 
@@ -476,3 +477,12 @@ round:
 - The RTL retries a kick that found no free entry without waiting for a
   retiring entry. The model lets the kick wait only while an entry is retiring
   (F6), so the bound on that wait is not checked for the RTL.
+- The model returns a retiring entry to pending on a renewal (the F4 fix).
+  The RTL updates only pending and parked entries. A renewal of a key whose
+  entry is retiring, or was freed after the match, reads the buckets and
+  writes the table copy in place, as the model does for a key that is not in
+  the stash. By the learner's stage timing its table write comes after the
+  retiring entry is released, so a lookup never meets that entry next to a
+  newer table copy. No
+  entry becomes pending outside the victim reserve, which keeps the F6 rule
+  true in the RTL.
