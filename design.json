@@ -69,7 +69,9 @@
       "+test=reset_both",
       "+test=visibility",
       "+test=workload",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=short_frames",
+      "+test=stash_renewal"
     ]
   },
   "spec": "doc/interface.rst",

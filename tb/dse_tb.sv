@@ -2120,6 +2120,110 @@ module dse_tb;
     fill_table();
   endtask
 
+  // STASH UNDER RENEWALS
+  // At rest every entry in use is parked, one entry stays free for a victim, and the entries hold
+  // at least the keys beyond the four slots of their bucket pair.
+  task automatic stash_settles(int limit);
+    longint start = cycle;
+    int used;
+    int parked;
+    read_status(used, parked);
+    while (used != parked && cycle < start + limit) begin
+      wait_cycles(50);
+      read_status(used, parked);
+    end
+    if (used != parked)
+      fail($sformatf("stash not at rest %0d cycles after the last frame: %0d entries in use, %0d parked", limit,
+                     used, parked));
+    else if (used >= STASH_DEPTH || used < model.stash_floor(cycle))
+      fail($sformatf("stash at rest holds %0d parked entries, expected %0d to %0d", used, model.stash_floor(cycle),
+                     STASH_DEPTH - 1));
+  endtask
+
+  // Six keys of one bucket pair leave two entries parked. A seventh key is then learnt, which
+  // starts a chain of kicks, and the other keys are renewed or released behind it while the
+  // chain runs, in a new order each round. The last key of the pair comes at the end.
+  task automatic stash_mixed(int rounds);
+    key_t group[$];
+    pulse_core_reset(20.0);
+    wait_core_ready(2000);
+    wait_cycles(30);
+    collision_keys(random_key(0), 8, group);
+    foreach (group[i])
+      pool(group[i]);
+    for (int round = 0; round < rounds; round++) begin
+      frame_item burst[$];
+      int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      int others[6];
+      lookup_mode = (round % 2 == 1) ? LOOKUP_EVERY : LOOKUP_OFF;
+      order.shuffle();
+      for (int n = 0; n < 6; n++)
+        send_ack(group[order[n]], 32'h0A90_0000 + 32'(order[n]), 32'hFFFF_FFFF);
+      quiesce();
+      stash_settles(3000);
+
+      // CHAIN OF KICKS
+      burst.push_back(item_for("ACK of a seventh key", v4_server(group[order[6]], 5, 32'h0A91_0000 + 32'(round), 1,
+                                                                 32'hFFFF_FFFF, CHECKSUM_RANDOM), 1, group[order[6]]));
+      for (int n = 0; n < 6; n++)
+        others[n] = order[n];
+      others.shuffle();
+      foreach (others[n]) begin
+        key_t k = group[others[n]];
+        if ($urandom_range(99) < 15)
+          burst.push_back(item_for("RELEASE in one bucket pair", v4_client(k, 7, 32'h0A90_0000 + 32'(others[n]),
+                                                                           v4_none(), 0, 0, 0, CHECKSUM_RANDOM), 0, k));
+        else
+          burst.push_back(item_for("renewal in one bucket pair", v4_server(k, 5, 32'h0A92_0000 + 32'(8 * round + n), 1,
+                                                                           32'hFFFF_FFFF, CHECKSUM_RANDOM), 1, k));
+      end
+      burst.push_back(item_for("ACK of the last key", v4_server(group[order[7]], 5, 32'h0A93_0000 + 32'(round), 1,
+                                                                32'hFFFF_FFFF, CHECKSUM_RANDOM), 1, group[order[7]]));
+      foreach (burst[n])
+        send(burst[n]);
+      foreach (burst[n])
+        wait_item(burst[n], 3000);
+      stash_settles(3000);
+
+      // EMPTY PAIR
+      foreach (group[i]) begin
+        bit bound;
+        logic [63:0] a = bound_address(group[i], bound);
+        if (bound)
+          send_release(group[i], a[31:0]);
+      end
+      quiesce();
+      stash_settles(3000);
+    end
+    lookups_off();
+  endtask
+
+  task automatic test_stash_renewal();
+    key_t k;
+    frame_item it;
+    power_up();
+
+    // RENEWALS BETWEEN NEW KEYS OF ONE BUCKET PAIR
+    replay("tests/cases/stash_renewal.txt");
+    lookup_mode = LOOKUP_EVERY;
+    replay("tests/cases/stash_renewal.txt");
+
+    // MIXED OPERATIONS ON ONE BUCKET PAIR
+    stash_mixed(40);
+
+    // FORWARDING AFTERWARDS
+    k = random_key(0);
+    pool(k);
+    it = item_for("ACK of another bucket pair", v4_server(k, 5, 32'h0A9F_0001, 1, 3600, CHECKSUM_RANDOM), 1, k);
+    send(it);
+    send_marker();
+    wait_item(it, 3000);
+    quiesce();
+    single_lookup(k, EXPECT_HIT, 32'h0A9F_0001);
+    lookups_off();
+    check_counters();
+  endtask
+
   // WHOLE TABLE
   // No learn of keys spread by the hashes may be refused below this occupancy, per mille of 1,024.
   localparam int REFUSAL_BOUND_PERMILLE = 600;
@@ -2683,6 +2787,95 @@ module dse_tb;
   int ready_steps[4] = '{50, 10, 90, 30};
   int held_ends[4] = '{2017, 2030, 2041, 2048};
 
+  // SHORT FRAMES
+  function automatic frame_item frame_of_beats(int beats, key_t k);
+    int length = (beats == 1) ? $urandom_range(32, 14) : 32 * (beats - 1) + $urandom_range(32, 1);
+    return item_for($sformatf("%0d bytes", length), other_frame(length, 16'h88B5), 1'($urandom), k);
+  endfunction
+
+  // Pattern 0 keeps m_axis_tready high, 1 holds it low until the run waits on s_axis, 2 holds it
+  // low behind two frames that fill both buffers first, and 3 drives it at random.
+  task automatic short_run(frame_item run[$], int pattern);
+    key_t k = random_key(0);
+    ready_mode = READY_ALWAYS;
+    if (pattern == 1 || pattern == 2)
+      ready_mode = READY_HOLD;
+    else if (pattern == 3) begin
+      ready_mode = READY_RANDOM;
+      ready_percent = 50;
+    end
+    if (pattern == 2) begin
+      send(frame_of_beats(3, k));
+      send(frame_of_beats(2, k));
+    end
+    foreach (run[i])
+      send(run[i]);
+    if (pattern == 3)
+      for (int n = 0; n < 2000 && !sender_idle; n++)
+        @(negedge clk);
+    else if (pattern != 0)
+      wait_cycles(100 + $urandom_range(60));
+    ready_mode = READY_ALWAYS;
+    quiesce();
+    foreach (run[i])
+      if (run[i].outcome != SENT_OUT)
+        fail($sformatf("frame %0d of %0d in a run of short frames (pattern %0d) did not leave", i + 1, run.size(),
+                       pattern));
+  endtask
+
+  task automatic test_short_frames();
+    key_t k = random_key(0);
+    frame_item run[$];
+    power_up();
+
+    // ONE-BEAT FRAME BETWEEN TWO OTHERS
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      run.delete();
+      run.push_back(item_for("57 bytes", other_frame(57, 16'h88B5), 1, k));
+      run.push_back(frame_of_beats(1, k));
+      run.push_back(item_for("88 bytes", other_frame(88, 16'h88B5), 1, k));
+      short_run(run, pattern);
+      foreach (first_beats[a])
+        foreach (third_beats[c]) begin
+          run.delete();
+          run.push_back(frame_of_beats(first_beats[a], k));
+          run.push_back(frame_of_beats(1, k));
+          run.push_back(frame_of_beats(third_beats[c], k));
+          short_run(run, pattern);
+        end
+    end
+
+    // LONGER RUNS
+    for (int pattern = 0; pattern < 4; pattern++)
+      foreach (long_runs[r]) begin
+        run.delete();
+        foreach (long_runs[r][i])
+          run.push_back(frame_of_beats(long_runs[r][i], k));
+        short_run(run, pattern);
+      end
+
+    // RANDOM SIZES AND GAPS
+    ready_mode = READY_RANDOM;
+    foreach (ready_steps[step]) begin
+      ready_percent = ready_steps[step];
+      default_gap = step % 2;
+      for (int i = 0; i < 60; i++)
+        send(frame_of_beats(($urandom_range(99) < 60) ? 1 : $urandom_range(5, 2), k));
+      quiesce();
+    end
+    ready_mode = READY_ALWAYS;
+    default_gap = 0;
+    for (int i = 0; i < 60; i++)
+      send(frame_of_beats(($urandom_range(99) < 60) ? 1 : $urandom_range(5, 2), k));
+    quiesce();
+    check_counters();
+  endtask
+
+  int first_beats[4] = '{1, 2, 3, 5};
+  int third_beats[4] = '{1, 2, 3, 4};
+  int long_runs[4][9] = '{'{1, 1, 1, 1, 1, 1, 1, 1, 1}, '{1, 2, 1, 2, 1, 2, 1, 2, 1}, '{1, 1, 3, 1, 1, 3, 1, 1, 3},
+                          '{2, 1, 1, 1, 2, 1, 1, 1, 3}};
+
   // CORE RESET
   task automatic learn_some(int count);
     for (int i = 0; i < count; i++) begin
@@ -3119,6 +3312,7 @@ module dse_tb;
   task automatic single_lookup(key_t key, expect_t wanted, addr_t addr);
     longint start = cycle;
     lookup_mode = LOOKUP_MANUAL;
+    sg_req_valid = 1'b0;
     manual_expect = wanted;
     manual_expect_addr = addr;
     @(negedge clk);
@@ -3205,7 +3399,8 @@ module dse_tb;
       op = words[0];
       if (op != "lookup" || words.size() < 4 || words[3] != "at")
         at_anchor = -1;
-      if (words.size() >= 2 && op != "collide" && op != "wait" && op != "fill" && !keys.exists(words[1]))
+      if (words.size() >= 2 && op != "collide" && op != "wait" && op != "fill" && op != "settle"
+          && !keys.exists(words[1]))
         keys[words[1]] = random_key(0);
       case (op)
         "collide": ;
@@ -3223,6 +3418,7 @@ module dse_tb;
         "learn", "remove": begin
           bit timed = 0;
           bit short_lease = 0;
+          bit infinite = 0;
           longint resolve_limit = 0;
           longint low = 0;
           longint high = 0;
@@ -3230,6 +3426,8 @@ module dse_tb;
           for (int w = 3; w < words.size(); w++) begin
             if (words[w] == "short")
               short_lease = 1;
+            else if (words[w] == "forever")
+              infinite = 1;
             else if (words[w] == "resolved" && w + 2 < words.size())
               void'($sscanf(words[w+2], "%d", resolve_limit));
             else if (words[w].getc(0) == "+" || words[w].getc(0) == "-") begin
@@ -3250,7 +3448,8 @@ module dse_tb;
             quiesce();
           if (op == "learn")
             it = item_for("sequence ACK", v4_server(keys[words[1]], 5, address_of(words[2]), 1,
-                                                    short_lease ? 400 : 16000, CHECKSUM_RANDOM), 1, keys[words[1]]);
+                                                    infinite ? 32'hFFFF_FFFF : (short_lease ? 400 : 16000),
+                                                    CHECKSUM_RANDOM), 1, keys[words[1]]);
           else
             it = item_for("sequence RELEASE", v4_client(keys[words[1]], 7, address_of(words[2]), v4_none(), 0, 0, 0,
                                                         CHECKSUM_RANDOM), 0, keys[words[1]]);
@@ -3264,6 +3463,12 @@ module dse_tb;
           int n = 0;
           void'($sscanf(words[1], "%d", n));
           wait_cycles(n);
+        end
+        "settle": begin
+          int n = 0;
+          void'($sscanf(words[1], "%d", n));
+          quiesce();
+          stash_settles(n);
         end
         "expire": begin
           key_history h = model.history(keys[words[1]]);
@@ -3513,7 +3718,8 @@ module dse_tb;
     #0;
     check_model();
     if (!(test_name inside {"dhcpv4", "dhcpv6", "table_full", "fill", "aging", "ring", "backpressure", "reset_core",
-                            "reset_ring", "reset_both", "visibility", "workload", "random"})) begin
+                            "reset_ring", "reset_both", "visibility", "workload", "random", "short_frames",
+                            "stash_renewal"})) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
@@ -3622,6 +3828,22 @@ module dse_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "short_frames") begin
+      test_short_frames();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stash_renewal") begin
+      test_stash_renewal();
       finish_test();
     end
   end
