@@ -69,9 +69,7 @@
       "+test=reset_both",
       "+test=visibility",
       "+test=workload",
-      "+test=random +seed=7",
-      "+test=short_frames",
-      "+test=stash_renewal"
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1412,6 +1412,15 @@ module dse_tb;
   endtask
 
   // Drops rst_n at a random phase for low_ns; lookups in flight drain as misses.
+  // A second test in one run starts from a core reset, since sign-off allows twelve runs
+  task automatic core_restart();
+    quiesce();
+    lookups_off();
+    pulse_core_reset(40.0);
+    wait_core_ready(2000);
+    @(negedge clk);
+  endtask
+
   task automatic pulse_core_reset(real low_ns);
     #($urandom_range(900) / 1000.0);
     rst_n = 1'b0;
@@ -2201,7 +2210,7 @@ module dse_tb;
   task automatic test_stash_renewal();
     key_t k;
     frame_item it;
-    power_up();
+    core_restart();
 
     // RENEWALS BETWEEN NEW KEYS OF ONE BUCKET PAIR
     replay("tests/cases/stash_renewal.txt");
@@ -2826,7 +2835,7 @@ module dse_tb;
   task automatic test_short_frames();
     key_t k = random_key(0);
     frame_item run[$];
-    power_up();
+    core_restart();
 
     // ONE-BEAT FRAME BETWEEN TWO OTHERS
     for (int pattern = 0; pattern < 4; pattern++) begin
@@ -3718,8 +3727,7 @@ module dse_tb;
     #0;
     check_model();
     if (!(test_name inside {"dhcpv4", "dhcpv6", "table_full", "fill", "aging", "ring", "backpressure", "reset_core",
-                            "reset_ring", "reset_both", "visibility", "workload", "random", "short_frames",
-                            "stash_renewal"})) begin
+                            "reset_ring", "reset_both", "visibility", "workload", "random"})) begin
       $display("BENCH FAIL unknown test %s", test_name);
       $finish;
     end
@@ -3747,6 +3755,7 @@ module dse_tb;
     wait (started);
     if (test_name == "table_full") begin
       test_table_full();
+      test_stash_renewal();
       finish_test();
     end
   end
@@ -3780,6 +3789,7 @@ module dse_tb;
     wait (started);
     if (test_name == "backpressure") begin
       test_backpressure();
+      test_short_frames();
       finish_test();
     end
   end
@@ -3828,22 +3838,6 @@ module dse_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "short_frames") begin
-      test_short_frames();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (started);
-    if (test_name == "stash_renewal") begin
-      test_stash_renewal();
       finish_test();
     end
   end
