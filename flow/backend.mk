@@ -23,15 +23,29 @@ $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.key FORCE
 # The repair engine: the round itself, the global route of its unrouted nets and the held route.
 ENGINE := flow/eco_round.tcl flow/eco_regroute.tcl scripts/hold_nets.py scripts/splice_nets.py
 
+# Every round runs the repair engine through flow/eco_drive.tcl, whose held route keeps the
+# wires of each attempt, with 6 router rounds an attempt, at most 6 attempts, and the nets within
+# 0.4 um of a marker that an attempt could not clear routed again too; markers still left then get
+# one route that holds nothing. The nets to route again get guides with no rip-up round
+# (flow/eco_guides.tcl). The held database blocks the first M2 track along each macro's top and
+# bottom edges (0.036 um, scripts/macro_edge_blocks.py), where the router's M2-to-M3 vias break
+# the M3 spacing to the macro.
+ECO_HELD := ECO_HELD_ITERATIONS=6 ECO_HELD_ATTEMPTS=6 ECO_HELD_RADIUS=0.4 ECO_GUIDE_ITERATIONS=0 \
+	ECO_EDGE_BLOCK=0.036
+ECO_ENGINE := $(ENGINE) flow/eco_drive.tcl flow/eco_guides.tcl scripts/marker_neighbours.py \
+	scripts/macro_edge_blocks.py
+
 # The repair round's settings are part of its key.
 ROUND_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=5
 $(BUILD)/5_3_fill.key: $(BUILD)/5_2_route.key FORCE
-	@$(KEY) $@ $< $(ENGINE) flow/repair_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ROUND_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< $(ECO_ENGINE) flow/repair_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ROUND_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 # The last fixes run the same engine again on the round's routed result (flow/fix_round.tcl).
 FIX_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 $(BUILD)/5_4_fix.key: $(BUILD)/5_3_fill.key FORCE
-	@$(KEY) $@ $< $(ENGINE) flow/fix_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(FIX_MARGINS)" "$(THREADS)"
+	@$(KEY) $@ $< $(ECO_ENGINE) flow/fix_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 # Threshold swaps keep every wire, so this stage routes nothing (flow/eco_swap.tcl).
 SWAP_MARGINS := SWAP_SETUP_MARGIN=10 SWAP_SLEW_MARGIN=10
@@ -60,15 +74,15 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key | $(BUILD)/5_1_grt.odb
 # routed database, and only the nets that the repair touched are routed again. The round then
 # places the fillers.
 $(BUILD)/5_3_fill.odb: $(BUILD)/5_3_fill.key | $(BUILD)/5_2_route.odb
-	env $(ROUND_MARGINS) ECO_IN=$(ROOT)/$(BUILD)/5_2_route.odb ECO_OUT=$(ROOT)/$@ \
+	env $(ROUND_MARGINS) $(ECO_HELD) ECO_IN=$(ROOT)/$(BUILD)/5_2_route.odb ECO_OUT=$(ROOT)/$@ \
 		ECO_EDITS=$(ROOT)/flow/repair_round.tcl \
-		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(LOGS)/5_3_fill.log
+		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(LOGS)/5_3_fill.log
 
 # LAST FIXES
 $(BUILD)/5_4_fix.odb: $(BUILD)/5_4_fix.key | $(BUILD)/5_3_fill.odb
-	env $(FIX_MARGINS) ECO_IN=$(ROOT)/$(BUILD)/5_3_fill.odb ECO_OUT=$(ROOT)/$@ \
+	env $(FIX_MARGINS) $(ECO_HELD) ECO_IN=$(ROOT)/$(BUILD)/5_3_fill.odb ECO_OUT=$(ROOT)/$@ \
 		ECO_EDITS=$(ROOT)/flow/fix_round.tcl \
-		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_round.tcl 2>&1 | tee $(LOGS)/5_4_fix.log
+		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(LOGS)/5_4_fix.log
 
 # LAST SWAPS
 # The last fixes of R21 ended 2.4 ps short at SS and one pin 0.4 ps over the slew limit, on cells

@@ -5,17 +5,6 @@
 ECO_BUILD := build/dse_eco
 ECO_LOGS := $(ECO_BUILD)/logs
 KIT_HOME := build/kit_home
-# The ECO's rounds run the repair engine through flow/eco_drive.tcl, whose held route keeps the
-# wires of each attempt, with 6 router rounds an attempt, at most 6 attempts, and the nets within
-# 0.4 um of a marker that an attempt could not clear routed again too; markers still left then get
-# one route that holds nothing. The nets to route again get guides with no rip-up round
-# (flow/eco_guides.tcl). The held database blocks the first M2 track along each macro's top and
-# bottom edges (0.036 um, scripts/macro_edge_blocks.py), where the router's M2-to-M3 vias break
-# the M3 spacing to the macro.
-ECO_HELD := ECO_HELD_ITERATIONS=6 ECO_HELD_ATTEMPTS=6 ECO_HELD_RADIUS=0.4 ECO_GUIDE_ITERATIONS=0 \
-	ECO_EDGE_BLOCK=0.036
-ECO_ENGINE := $(ENGINE) flow/eco_drive.tcl flow/eco_guides.tcl scripts/marker_neighbours.py \
-	scripts/macro_edge_blocks.py
 ECO_KIT_RUN = FLOW_HOME=$(abspath $(KIT_HOME)) BUILD_DIR=$(ROOT)/$(ECO_BUILD) $(ECO_HELD)
 KIT_FILES = $(KIT_DIR)/dont_use.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 
