@@ -47,9 +47,15 @@ $(BUILD)/5_4_fix.key: $(BUILD)/5_3_fill.key FORCE
 	@$(KEY) $@ $< $(ECO_ENGINE) flow/fix_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
+# The closing round sizes on the last fixes' routed result (flow/eco_close.tcl).
+CLOSE_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+$(BUILD)/5_4_close.key: $(BUILD)/5_4_fix.key FORCE
+	@$(KEY) $@ $< $(ECO_ENGINE) flow/eco_close.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
+
 # Threshold swaps keep every wire, so this stage routes nothing (flow/eco_swap.tcl).
 SWAP_MARGINS := SWAP_SETUP_MARGIN=10 SWAP_SLEW_MARGIN=10
-$(BUILD)/5_5_swap.key: $(BUILD)/5_4_fix.key FORCE
+$(BUILD)/5_5_swap.key: $(BUILD)/5_4_close.key FORCE
 	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(SWAP_MARGINS)" "$(THREADS)"
 
 $(BUILD)/6_final.key: $(BUILD)/5_5_swap.key FORCE
@@ -93,9 +99,17 @@ $(BUILD)/5_4_fix.odb: $(BUILD)/5_4_fix.key | $(BUILD)/5_3_fill.odb
 # that the held route cannot size without routing again (a sizing round on that result read
 # +20.4 ps on its edits and -5.6 ps routed). Threshold swaps on the paths within 10 ps of zero and
 # on the drivers of pins within 10 ps of the slew limit close both without a wire changed.
-$(BUILD)/5_5_swap.odb: $(BUILD)/5_5_swap.key | $(BUILD)/5_4_fix.odb
-	env $(SWAP_MARGINS) SWAP_IN=$(ROOT)/$(BUILD)/5_4_fix.odb SWAP_OUT=$(ROOT)/$@ \
-		SWAP_SPEF=$(ROOT)/$(BUILD)/reports/5_4_fix_after.spef $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/5_5_swap.log
+# CLOSING ROUND
+# On the mended RTL the last fixes left setup at SS at -23.6 ps on 9 endpoints and hold at FF at
+# -0.2 ps, which no threshold swap closes, so the frozen build sizes once more as the ECO does.
+$(BUILD)/5_4_close.odb: $(BUILD)/5_4_close.key | $(BUILD)/5_4_fix.odb
+	env $(CLOSE_MARGINS) $(ECO_HELD) ECO_IN=$(ROOT)/$(BUILD)/5_4_fix.odb ECO_OUT=$(ROOT)/$@ \
+		ECO_EDITS=$(ROOT)/flow/eco_close.tcl \
+		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(LOGS)/5_4_close.log
+
+$(BUILD)/5_5_swap.odb: $(BUILD)/5_5_swap.key | $(BUILD)/5_4_close.odb
+	env $(SWAP_MARGINS) SWAP_IN=$(ROOT)/$(BUILD)/5_4_close.odb SWAP_OUT=$(ROOT)/$@ \
+		SWAP_SPEF=$(ROOT)/$(BUILD)/reports/5_4_close_after.spef $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/5_5_swap.log
 
 # FINAL VIEWS
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_5_swap.odb

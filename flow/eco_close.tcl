@@ -1,6 +1,6 @@
-# CLOSING ROUND ON THE ROUTED ECO
-# The third round of the repair engine (eco_round.tcl) on the ECO, after the last fixes
-# (eco_fix.tcl), timed on the routed result's own extraction with the updated rules. In R18 the
+# CLOSING ROUND
+# The round after the last fixes, in both builds, timed on the routed result's own extraction
+# (in the ECO with the updated rules). In R18 the
 # last fixes left -44.2 ps of setup at SS on 12 endpoints and -5.7 ps of hold at FF on 18 scan and
 # data inputs of u_inserter, whose capture groups the pads had delayed. The threshold swaps have
 # nothing left there: the worst path is SLVT throughout, and its delay lies in long nets, such as
