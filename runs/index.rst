@@ -312,6 +312,17 @@ overflow and DRC are only measured once a tree or routing exists.
      -
      - :doc:`r27_tree_trial`
 
+   * - R28
+     - e3cd6c6 to 7b3a084
+     - frozen build from the mended RTL: detailed route, repair round, last fixes; closing round refused
+     - -23.6 (last fixes)
+     - -89.0
+     - -0.2
+     - 0
+     - 0
+     -
+     - :doc:`r28_fault_mends`
+
 Files: ``placed.png`` is the placed layout of R03, ``r27_tree.png`` the
 clock tree of R27's trial tree stage (``make tree-picture``), ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own

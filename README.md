@@ -10,33 +10,50 @@ macros, from OpenROAD-flow-scripts synthesis through our own Tcl stages.
 
 ![routed layout](runs/final.png)
 
-## Release 1.0
+## State
 
-Release 1.0 is commit 004f33d. At that commit the release runs
-(`signoff run ... --release`) of both builds give SIGNOFF PASS, with 29 and
-30 checks passed (R25, `runs/r25_release.rst`):
+Main mends two faults of the RTL and one flow setting that release 1.0 has
+(R28, `runs/r28_fault_mends.rst`):
 
-- the frozen build `dse`, built by `make` from RTL on the installed kit (R21,
-  rebuilt byte for byte from a clean checkout in R24);
-- the late-kit ECO build `dse_eco`, the kit update applied by script and
-  closed on the frozen database (R23, rebuilt the same way in R24).
+- a frame of one beat right behind another frame put the frame store out of
+  step, so a later frame was written over one not yet sent;
+- renewals could leave every stash entry pending with none free or retiring,
+  after which the learner looped and the frame path stopped until a core
+  reset;
+- the late-kit ECO estimated clock wires with the unmodified kit's
+  capacitance, since a fixed clock figure overwrote the kit update.
 
-The block is **not signed off against the specification's clock insertion
-and skew limits**, which sign-off does not measure and our own check
-(`make clock-check`, `make eco-clock-check`) does. The best figures are
+The bench has a test for each RTL fault (`short_frames` in the
+`backpressure` run, `stash_renewal` in the `table_full` run), and both fail
+on release 1.0's RTL. Bench, coverage and mutants pass at main.
+
+**Neither build at main is signed off.** The frozen build was laid out again
+from the mended RTL in R28 through detailed route (0 violations), the repair
+round and the last fixes, which ended at -23.6 ps of setup at SS and -0.2 ps
+of hold at FF. The closing round added for it judged its routed result worse
+(-61.6 ps at SS) and refused it, so `make signoff` stops there at main. The
+ECO build was not rebuilt, and no sign-off run was made at main. The
+figures come from the run at 7b3a084; local CI passed on a fresh clone of
+that commit.
+
+Release 1.0 is commit 004f33d. Its release runs (`signoff run ...
+--release`) of the frozen build `dse` and the late-kit ECO build `dse_eco`
+gave SIGNOFF PASS with 29 and 30 checks passed (R25,
+`runs/r25_release.rst`), and the tables below give its figures. It carries
+both RTL faults.
+
+Neither build is signed off against the specification's clock insertion
+and skew limits, which sign-off does not measure and our own check
+(`make clock-check`, `make eco-clock-check`) does. Release 1.0 reads
 399.4 ps of insertion and 97.4 ps of skew at SS (frozen) and 422.7 ps and
-102.5 ps (ECO), against 350 and 80. Three tree designs have missed. The
-first two were R09's own trunk, and R11's three-buffer trunk with copied
-gates (365.4 ps and 69.4 ps, the best), which R13 repeated on a new
-placement. The third, a tree from the register centre with its own H-tree on
-M6 and M7, was tried in R26 and R27 (`runs/r27_tree_trial.rst`,
-`flow/trials/clock_tree/`), and it misses at the tree stage. Its best form reads 356.5 ps of insertion and
-55.2 ps of skew at SS on a global route, or 329.2 ps less the estimate's
-offset on R21's extraction, against the 326 ps that leaves room for the ECO.
-So release 1.0 stays the released build. The plan's parser register span is also missed. Both items stand in
-`signoff/pending`.
+102.5 ps (ECO), against 350 and 80. Three tree designs have missed: R09's
+own trunk, R11's three-buffer trunk with copied gates (365.4 ps and 69.4 ps,
+the best), which R13 repeated on a new placement, and a tree from the
+register centre with its own H-tree on M6 and M7 (R26, R27,
+`runs/r27_tree_trial.rst`), which misses at the tree stage. The plan's
+parser register span is also missed. Both items stand in `signoff/pending`.
 
-## Targets
+## Targets of release 1.0
 
 | target (specification) | limit | frozen build | ECO build | state | run |
 |---|---|---|---|---|---|
@@ -67,8 +84,11 @@ figure is sign-off's. Power on the workload run is 94.2 mW (frozen) and
 
 ## Known weaknesses
 
-- Mutants 5 and 98 survive (96.7% caught); they change behaviour that the
-  interface leaves free; `runs/r04_mutants.rst`, `runs/r13_closing.rst`.
+- Mutants 24 and 98 survive (48 of 50 caught at main); they change
+  behaviour that the interface leaves free, 24 by reasoning on the learner's
+  timing, not by proof; `runs/r28_fault_mends.rst`, `runs/r13_closing.rst`.
+- The new tests reach no renewal of an entry freed in the cycle after its
+  compare, and their mixed stash rounds are random; `runs/r28_fault_mends.rst`.
 - The stash bound is statistical: the bench passes a kick limit of 1 (679
   per mille) and catches only the removal of kicks; `doc/plan.rst`,
   Throughput and learn rate.
@@ -79,11 +99,11 @@ figure is sign-off's. Power on the workload run is 94.2 mW (frozen) and
   endpoint; `runs/r15_closing.rst`.
 - The router laid two shorts it did not report; the ECO's mending round finds
   and reroutes them, the cause is unknown; `runs/r23_clean_and_edges.rst`.
-- The ECO repeats parts of the frozen engine (`flow/eco_drive.tcl`,
-  `eco_guides.tcl`, `eco_skew.tcl`) so that the frozen stages keep their keys.
-  Folding them into the engine would rebuild those stages, which only a new
-  tree would justify, and the third tree design missed (R27);
-  `doc/plan.rst`, Routing the ECO's changed nets.
+- The frozen build's rounds run through the ECO's driver
+  (`flow/eco_drive.tcl`, `eco_guides.tcl`) and closing round
+  (`flow/eco_close.tcl`) since R28, while the engine's own drive phase in
+  `flow/eco_round.tcl` stays unused by either build, and `eco_skew.tcl` serves
+  the ECO alone.
 - SRAM timing and power rest on typical-only views with a doubled derate.
 - The RTL match of the ECO netlist holds 20 of 30,738 compare points by
   random simulation, not by proof; `runs/r23_clean_and_edges.rst`.
@@ -118,7 +138,7 @@ stage's key, so `make THREADS=4` on a built folder rebuilds from synthesis.
 | `tests/cases/` | test inputs written for this project |
 | `model/` | Murphi models of the binding-table protocol |
 | `constraints/` | the SDC, by mode |
-| `flow/` | synthesis settings, the stages from floorplan to GDS, the repair rounds, the kit update and ECO, the views; `flow/trials/` holds trials outside the flow |
+| `flow/` | synthesis settings, the stages from floorplan to GDS, the repair rounds, the kit update and ECO, the views; `flow/trials/` holds trials outside the flow and CI, each run at the commit its record names (`held_route` at 93d5abb, R20; `parser_boxes` at 9efa278, R24; `clock_tree` at e5e46f3, R26 and R27) |
 | `scripts/` | our own checks, the ECO change report and the stage keys |
 | `signoff/` | sign-off configurations of both builds, the limits and the open items |
 | `doc/` | interface specification, plan, design review, integration notes |
