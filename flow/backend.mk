@@ -47,10 +47,12 @@ $(BUILD)/5_4_fix.key: $(BUILD)/5_3_fill.key FORCE
 	@$(KEY) $@ $< $(ECO_ENGINE) flow/fix_round.tcl flow/skew_pads.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
-# The closing round sizes on the last fixes' routed result (flow/eco_close.tcl).
-CLOSE_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+# The closing round splits long wires on failing paths and sizes on the last fixes' routed
+# result (flow/close_round.tcl). It aims 30 ps above zero: in R29 it judged its edits at +18.4 ps
+# and read -3.9 ps routed, where a trial at a margin of 10 judged +10.5 ps and read -8.6 ps.
+CLOSE_MARGINS := ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 CLOSE_WIRE_PS=40 CLOSE_SPLIT_FANOUT=8 CLOSE_LONG_NET=50
 $(BUILD)/5_4_close.key: $(BUILD)/5_4_fix.key FORCE
-	@$(KEY) $@ $< $(ECO_ENGINE) flow/eco_close.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
+	@$(KEY) $@ $< $(ECO_ENGINE) flow/close_round.tcl scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 # Threshold swaps keep every wire, so this stage routes nothing (flow/eco_swap.tcl).
@@ -58,7 +60,12 @@ SWAP_MARGINS := SWAP_SETUP_MARGIN=10 SWAP_SLEW_MARGIN=10
 $(BUILD)/5_5_swap.key: $(BUILD)/5_4_close.key FORCE
 	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(SWAP_MARGINS)" "$(THREADS)"
 
-$(BUILD)/6_final.key: $(BUILD)/5_5_swap.key FORCE
+# Slower twins of the clock leaves ahead of the endpoints still below the margin (flow/eco_skew.tcl).
+SKEW_MARGIN := 5
+$(BUILD)/5_6_skew.key: $(BUILD)/5_5_swap.key FORCE
+	@$(KEY) $@ $< flow/eco_skew.tcl flow/setup.tcl $(SDC) -- "$(SKEW_MARGIN)" "$(THREADS)"
+
+$(BUILD)/6_final.key: $(BUILD)/5_6_skew.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
 
 $(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
@@ -101,19 +108,31 @@ $(BUILD)/5_4_fix.odb: $(BUILD)/5_4_fix.key | $(BUILD)/5_3_fill.odb
 # on the drivers of pins within 10 ps of the slew limit close both without a wire changed.
 # CLOSING ROUND
 # On the mended RTL the last fixes left setup at SS at -23.6 ps on 9 endpoints and hold at FF at
-# -0.2 ps, which no threshold swap closes, so the frozen build sizes once more as the ECO does.
+# -0.2 ps, which no threshold swap closes. The ECO's closing round (flow/eco_close.tcl) read
+# -61.6 ps once routed, since the select tree buffers it sized came back on detours; this one
+# buffers the long wires of the failing paths and sizes no cell on a long net.
 $(BUILD)/5_4_close.odb: $(BUILD)/5_4_close.key | $(BUILD)/5_4_fix.odb
 	env $(CLOSE_MARGINS) $(ECO_HELD) ECO_IN=$(ROOT)/$(BUILD)/5_4_fix.odb ECO_OUT=$(ROOT)/$@ \
-		ECO_EDITS=$(ROOT)/flow/eco_close.tcl \
+		ECO_EDITS=$(ROOT)/flow/close_round.tcl \
 		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(LOGS)/5_4_close.log
 
 $(BUILD)/5_5_swap.odb: $(BUILD)/5_5_swap.key | $(BUILD)/5_4_close.odb
 	env $(SWAP_MARGINS) SWAP_IN=$(ROOT)/$(BUILD)/5_4_close.odb SWAP_OUT=$(ROOT)/$@ \
 		SWAP_SPEF=$(ROOT)/$(BUILD)/reports/5_4_close_after.spef $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/5_5_swap.log
 
+# LEAF SWAPS
+# The closing round and the threshold swaps left R29 at -1.2 ps at SS on u_parser/offset[10],
+# whose capture leaf clock_group_8_leaf_5 reaches it 72 ps before the launch register's leaf.
+# Its LVT twin, as in the ECO, delays that capture clock without a wire changed (+3.4 ps at SS,
+# hold at FF unchanged at +5.4 ps).
+$(BUILD)/5_6_skew.odb: $(BUILD)/5_6_skew.key | $(BUILD)/5_5_swap.odb
+	env SKEW_IN=$(ROOT)/$(BUILD)/5_5_swap.odb SKEW_OUT=$(ROOT)/$@ \
+		SKEW_SPEF=$(ROOT)/$(BUILD)/reports/5_4_close_after.spef SKEW_SETUP_MARGIN=$(SKEW_MARGIN) \
+		$(OPENROAD) flow/eco_skew.tcl 2>&1 | tee $(LOGS)/5_6_skew.log
+
 # FINAL VIEWS
-$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_5_swap.odb
-	FINAL_INPUT=5_5_swap.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_6_skew.odb
+	FINAL_INPUT=5_6_skew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@
@@ -151,7 +170,7 @@ check-plan-final: $(BUILD)/6_final.odb
 # whole run is made with SIGNOFF_ARGS=--record, which writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := clock-check clock-check-fails check-plan-final round-wires round-wires-same fix-wires scan-shift-final \
+SIGNOFF_STEPS := clock-check clock-check-fails check-plan-final round-wires round-wires-same fix-wires close-wires scan-shift-final \
 	scan-shift-final-fails xcheck xcheck-fails \
 	eco-signoff-run eco-clock-check eco-check-plan eco-scan-shift eco-scan-shift-fails eco-banned \
 	eco-banned-fails eco-netlist-match eco-netlist-match-fails eco-report eco-round-wires eco-fix-wires \

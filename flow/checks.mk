@@ -57,3 +57,9 @@ round-wires-same: | $(LOGS)
 fix-wires: | $(LOGS)
 	$(OPENROAD) -python scripts/wire_diff.py $(BUILD)/5_3_fill.odb $(BUILD)/5_4_fix.odb \
 		--touched $(BUILD)/reports/5_4_fix_rerouted.txt 2>&1 | tee $(LOGS)/fix_wires.log
+
+# And for the closing round, against the last fixes' routed result.
+.PHONY: close-wires
+close-wires: | $(LOGS)
+	$(OPENROAD) -python scripts/wire_diff.py $(BUILD)/5_4_fix.odb $(BUILD)/5_4_close.odb \
+		--touched $(BUILD)/reports/5_4_close_rerouted.txt 2>&1 | tee $(LOGS)/close_wires.log

@@ -10,6 +10,11 @@
 # nets of the cells it resizes. Buffering and buffer removal both build their trees from the
 # global routes, and on the routed database they stop with RSZ-0074 (the first try of this round
 # in R18, and the frozen build's round). Hold is repaired last, as in every round.
-repair_timing -setup -sequence sizeup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
-refresh_parasitics
+#
+# Since R29 the sizing runs as in the frozen build's closing round (close_round.tcl): the long
+# wires of failing paths on nets of few loads are buffered halfway, and no cell on a net whose
+# cells span more than 50 um is sized. On R28's frozen last fixes this sizing alone read -61.6 ps
+# once routed (from -23.6 ps), since the select tree buffers it sized came back on detours, and
+# the frozen build's closing round read -8.6 ps. R18's closing round in the ECO lost its gain the
+# same way (+7.2 ps judged, -29.5 ps routed, through u_parser/net9252).
+source $::env(DSE_ROOT)/flow/close_round.tcl

@@ -29,9 +29,13 @@ $(ECO_BUILD)/5_4_fix.key: $(ECO_BUILD)/5_3_fill.key FORCE
 	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_ENGINE) \
 		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
-ECO_CLOSE_MARGINS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
+# The closing rounds aim 30 ps above zero, since their routed result reads below their estimate
+# (R29's frozen closing round: +18.4 ps judged, -3.9 ps routed; +10.5 and -8.6 ps at a margin
+# of 10 in a trial), and split and size as the frozen build's closing round does.
+ECO_CLOSE_MARGINS := ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 CLOSE_WIRE_PS=40 CLOSE_SPLIT_FANOUT=8 \
+	CLOSE_LONG_NET=50
 $(ECO_BUILD)/5_5_close.key: $(ECO_BUILD)/5_4_fix.key FORCE
-	@$(KEY) $@ $< flow/eco_close.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+	@$(KEY) $@ $< flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 # A second pass of both rounds on the closing round's result.
@@ -40,11 +44,11 @@ $(ECO_BUILD)/5_6_fix.key: $(ECO_BUILD)/5_5_close.key FORCE
 		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 $(ECO_BUILD)/5_7_close.key: $(ECO_BUILD)/5_6_fix.key FORCE
-	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 $(ECO_BUILD)/5_8_slew.key: $(ECO_BUILD)/5_7_close.key FORCE
-	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
 		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
 
 ECO_SWAP_MARGIN := 5
