@@ -65,7 +65,15 @@ SKEW_MARGIN := 5
 $(BUILD)/5_6_skew.key: $(BUILD)/5_5_swap.key FORCE
 	@$(KEY) $@ $< flow/eco_skew.tcl flow/setup.tcl $(SDC) -- "$(SKEW_MARGIN)" "$(THREADS)"
 
-$(BUILD)/6_final.key: $(BUILD)/5_6_skew.key FORCE
+# The mending round routes again the nets of shorts and moves late port registers' clock pins
+# (flow/mend_round.tcl); the register list is part of its key.
+MEND_MARGINS := ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5
+MEND_CLOCK_MOVES := u_rx/s_axis_tready$$_SDFF_PP0_
+$(BUILD)/5_7_mend.key: $(BUILD)/5_6_skew.key FORCE
+	@$(KEY) $@ $< $(ECO_ENGINE) flow/mend_round.tcl flow/eco_mend.tcl scripts/find_shorts.py scripts/spef_drop.py \
+		flow/setup.tcl $(SDC) -- "$(MEND_MARGINS)" "$(MEND_CLOCK_MOVES)" "$(ECO_HELD)" "$(THREADS)"
+
+$(BUILD)/6_final.key: $(BUILD)/5_7_mend.key FORCE
 	@$(KEY) $@ $< flow/final.tcl flow/setup.tcl $(SDC)
 
 $(BUILD)/6_gds.key: $(BUILD)/6_final.key FORCE
@@ -130,9 +138,18 @@ $(BUILD)/5_6_skew.odb: $(BUILD)/5_6_skew.key | $(BUILD)/5_5_swap.odb
 		SKEW_SPEF=$(ROOT)/$(BUILD)/reports/5_4_close_after.spef SKEW_SETUP_MARGIN=$(SKEW_MARGIN) \
 		$(OPENROAD) flow/eco_skew.tcl 2>&1 | tee $(LOGS)/5_6_skew.log
 
+# MENDING ROUND
+# R29's first sign-off run of the frozen build failed on one short, a held wire across the M2
+# shapes of a cell that the closing round had sized, and on one port register clocked 52.0 ps
+# after the port registers' mean at SS (at most 50); see flow/mend_round.tcl.
+$(BUILD)/5_7_mend.odb: $(BUILD)/5_7_mend.key | $(BUILD)/5_6_skew.odb
+	env $(MEND_MARGINS) $(ECO_HELD) MEND_CLOCK_MOVES='$(MEND_CLOCK_MOVES)' \
+		ECO_IN=$(ROOT)/$(BUILD)/5_6_skew.odb ECO_OUT=$(ROOT)/$@ ECO_EDITS=$(ROOT)/flow/mend_round.tcl \
+		ECO_SPEF= ECO_RULES= $(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(LOGS)/5_7_mend.log
+
 # FINAL VIEWS
-$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_6_skew.odb
-	FINAL_INPUT=5_6_skew.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key | $(BUILD)/5_7_mend.odb
+	FINAL_INPUT=5_7_mend.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@

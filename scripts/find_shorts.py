@@ -8,7 +8,15 @@ cell that the round had changed: a via of the routed net landed on the M2 wire o
 u_parser/_08334_ at the A pin of u_parser/_18838_ on u_parser/w0[159]). Sign-off's lvs and
 routing checks found them; this list lets the mending round (flow/eco_mend.tcl) route those nets
 again before sign-off sees the database. Supply nets are left out, since their wires are the
-grid's. Usage: openroad -python scripts/find_shorts.py ROUTED.odb OUT.txt"""
+grid's.
+
+The held route keeps a held net's wires where a resized cell now stands, and the router does not
+check them against its shapes: in R29 the frozen build's closing round sized
+u_parser/offset[3]$_SDFFE_PP0P_ from SDFHx1 to SDFHx4, whose M2 shapes then overlapped the
+untouched wire of u_parser/u_sum/_0869_ (sign-off's routing and lvs checks). So the shapes of the
+standard cells on M2 and above, obstructions and pins alike, count too: a wire over an obstruction, or
+over a pin of another net, is a short, and its net is listed.
+Usage: openroad -python scripts/find_shorts.py ROUTED.odb OUT.txt"""
 import sys
 from collections import defaultdict
 
@@ -65,13 +73,52 @@ def main():
                             grid[(layer, gx, gy)].append((index, box))
     if not shapes:
         raise SystemExit(f"find_shorts: no routed signal wire in {database}")
+    # Cell shapes: an obstruction belongs to no net, a pin shape to the net on its pin.
+    owners = {}
+    cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        # A macro's obstruction covers its own pins, which its nets reach, so macros are left to
+        # the router, which checks their shapes.
+        if master.isBlock():
+            continue
+        transform = inst.getTransform()
+        items = [(None, box) for box in master.getObstructions()]
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            owner = net.getName() if net is not None else None
+            for mpin in iterm.getMTerm().getMPins():
+                items.extend((owner, box) for box in mpin.getGeometry())
+        for owner, box in items:
+            layer = box.getTechLayer()
+            if layer is None or layer.getType() != "ROUTING" or layer.getRoutingLevel() < 2:
+                continue
+            low = odb.Point(box.xMin(), box.yMin())
+            high = odb.Point(box.xMax(), box.yMax())
+            transform.apply(low)
+            transform.apply(high)
+            placed = (min(low.getX(), high.getX()), min(low.getY(), high.getY()),
+                      max(low.getX(), high.getX()), max(low.getY(), high.getY()))
+            index = -1 - len(owners)
+            owners[index] = (inst.getName(), owner)
+            cells += 1
+            for gx in range(placed[0] // BIN, placed[2] // BIN + 1):
+                for gy in range(placed[1] // BIN, placed[3] // BIN + 1):
+                    cell = grid.get((layer.getName(), gx, gy))
+                    if cell is not None:
+                        cell.append((index, placed))
     pairs = {}
     for (layer, _, _), items in grid.items():
         for i in range(len(items)):
             first, a = items[i]
             for j in range(i + 1, len(items)):
                 second, b = items[j]
-                if first == second:
+                if first == second or (first < 0 and second < 0):
+                    continue
+                # A cell shape against a wire of the net on its own pin is a connection.
+                if first < 0 and owners[first][1] == names[second]:
+                    continue
+                if second < 0 and owners[second][1] == names[first]:
                     continue
                 # A short is an overlap of positive area; shapes that only touch are left to the
                 # spacing rules.
@@ -80,12 +127,19 @@ def main():
                     pairs.setdefault(key, (layer, max(a[0], b[0]), max(a[1], b[1])))
     micron = block.getDbUnitsPerMicron()
     nets = set()
+    def label(index):
+        if index >= 0:
+            return names[index]
+        inst, owner = owners[index]
+        return f"inst:{inst}" + (f" (pin on {owner})" if owner else "")
+
     for (first, second), (layer, x, y) in sorted(pairs.items()):
-        print(f"find_shorts: {names[first]} to {names[second]} on {layer} at {x / micron:.3f} {y / micron:.3f} um")
-        nets.update((names[first], names[second]))
+        print(f"find_shorts: {label(first)} to {label(second)} on {layer} at {x / micron:.3f} {y / micron:.3f} um")
+        nets.update(names[index] for index in (first, second) if index >= 0)
     with open(output, "w") as stream:
         stream.write("".join(name + "\n" for name in sorted(nets)))
-    print(f"find_shorts: {shapes} shapes of {len(names)} routed signal nets, {len(pairs)} shorts, {len(nets)} nets")
+    print(f"find_shorts: {shapes} shapes of {len(names)} routed signal nets and {cells} cell shapes,"
+          f" {len(pairs)} shorts, {len(nets)} nets")
 
 
 if __name__ == "__main__":
