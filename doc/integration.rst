@@ -9,8 +9,8 @@ everything below is seen at its pins. Behaviour at the ports and the register
 map are specified in *Interface of the DHCP snooping engine*, and the sizes
 quoted here come from the *Design plan of the DHCP snooping engine*. The
 figures come from the routed and extracted block of the signed-off frozen
-build R21, and the late-kit ECO's from R23, built on R21's final database
-(see the runs table). The macro timing
+build R29 (see the runs table); the late-kit ECO build has not been rebuilt
+on it. The macro timing
 and power rest on the kit's typical-only fakeram views with a doubled derate,
 so every figure that touches an SRAM is an estimate.
 
@@ -35,7 +35,7 @@ Clocks
 
 - The block builds its own ``clk`` tree from the corner pin. The spine tap
   must therefore sit at that corner. Insertion delay and skew of the
-  extracted frozen build (R21, ``scripts/clock_check.tcl``), slowest
+  extracted frozen build (R29, ``scripts/clock_check.tcl``), slowest
   register or SRAM pin:
 
   .. list-table::
@@ -45,19 +45,19 @@ Clocks
        - Insertion (ps)
        - Skew (ps)
      * - SS
-       - 399.4
-       - 97.4
+       - 387.2
+       - 85.8
      * - TT
-       - 332.0
-       - 90.4
+       - 316.9
+       - 75.1
      * - FF
-       - 299.1
-       - 88.3
+       - 281.9
+       - 70.5
 
   The specification's limit is 350 ps of insertion and 80 ps of skew, so the
-  insertion at SS is 49.4 ps over and the skew over at every corner. The
-  Liberty views give the tree from the clock pin as 265.5 to 371.5 ps at SS,
-  214.2 to 310.2 ps at TT and 187.9 to 280.4 ps at FF (rise, R21). The Liberty views carry the tree as
+  insertion at SS is 37.2 ps over and the skew 5.8 ps over at SS. The
+  Liberty views give the tree from the clock pin as 265.1 to 359.8 ps at SS,
+  214.7 to 295.8 ps at TT and 188.9 to 263.9 ps at FF (rise, R29). The Liberty views carry the tree as
   ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
 - Port delays are measured from the mean clock arrival at the block's
   registers, not from the pin. The Liberty view carries the tree's insertion
@@ -233,40 +233,29 @@ the database it came from when it is written.
      - the block's constraints for each mode. The port budgets count from a
        register clock pin at the mean clock arrival, so they apply to the
        netlist with its SPEF. With the Liberty view, count them from the clock
-       pin plus the mean arrival (R21: ``clk`` 308.8, 248.1 and 217.1 ps at
+       pin plus the mean arrival (R29: ``clk`` 308.5, 249.7 and 219.9 ps at
        SS, TT and FF in ``func``, with the port driver)
 
-The views of the frozen build (R21, ``make views-one`` in its clone at
-62cede0) pass their checks: the abstract is 235.008 x 146.88 um with 882
-pins, the netlist holds 67,172 instances, each SPEF holds 68,665 nets, and
-the worst ``clk`` clock-to-output of the Liberty views is 588.9, 460.6 and
-391.3 ps at SS, TT and FF (``ring_clk`` 244.7, 178.4 and 141.9 ps). The views
-of the ECO build (R23, ``make views-one VIEWS_BUILD=build/dse_eco`` with the
-updated kit's platform and rules, at a565d2b) pass theirs too: the same
-235.008 x 146.88 um abstract with 882 pins, 67,598 instances in the netlist,
-69,091 nets in each SPEF, and 397 ``clk`` and 34 ``ring_clk``
-clock-to-output arcs at each corner. Its worst ``clk`` clock-to-output is
-615.7, 486.0 and 413.5 ps at SS, TT and FF (``ring_clk`` 250.5, 182.4 and
-144.8 ps), and the mean arrival of ``clk`` in ``func`` is 327.4, 263.6 and
-231.1 ps. Its clock insertion at SS is 422.7 ps at the latest register (own
-check, updated rules), 23.3 ps above that of the frozen build on which it
-was built, and its skew 102.5 ps. The ECO build draws 94.7 mW on the same
-workload run (R23 sign-off), with 1.95% (13.6 mV) of static IR drop.
+The views of the frozen build (R29, ``make views-one`` at 67eb64a) pass
+their checks: the abstract is 235.008 x 146.88 um with 882 pins, the netlist
+holds 67,812 instances, each SPEF holds 69,301 nets, and the worst ``clk``
+clock-to-output of the Liberty views is 609.0, 471.8 and 396.8 ps at SS, TT
+and FF (``ring_clk`` 243.4, 177.6 and 141.4 ps). The late-kit ECO build has
+not been rebuilt on this frozen build, so it has no views at main.
 
 Instances per BNG
 -----------------
 
 - 32 instances, each 235.008 x 146.88 um (0.0345 mm2) including a 2.16 um
   margin around the core, or about 1.10 mm2 in all.
-- 94.2 mW each on the testbench's workload run at TT (R21 sign-off), of which
-  76.3 mW is in the SRAMs, a figure that rests on their typical-only views,
-  and 6.9 mW in the clock tree; about 3.0 W for all 32.
+- 94.1 mW each on the testbench's workload run at TT (R29 sign-off), of which
+  76.4 mW is in the SRAMs, a figure that rests on their typical-only views,
+  and 6.8 mW in the clock tree; about 3.0 W for all 32.
 - Each instance needs its own ``clk`` spine tap at its southwest corner. A
   mirrored placement moves that corner, and the tap must follow it.
 - The 2% static IR-drop limit is the block's own, measured from its M9 supply
-  pins: 1.91% (13.4 mV) on the worse rail in R21 (R17: 1.91% on VDD and
-  1.90% on VSS), at standard
-  cells beside the table row. The drop in the chip's grid down to those pins adds to it and
+  pins: 1.95% (13.7 mV) on VSS in R29, at a clock leaf buffer near the
+  top edge (108.5 um, 143.1 um). The drop in the chip's grid down to those pins adds to it and
   must be budgeted at the chip level.
 - M8 and M9 inside the outline carry the block's supply only, and M1 to M7
   its own signals, so chip signals route around the block.

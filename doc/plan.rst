@@ -714,10 +714,18 @@ with nothing left for the threshold or leaf swaps):
   repairs: threshold swaps without pin swaps, the frozen build's hold-buffer
   trim and clock pads, and hold repair.
 - The closing round (``flow/eco_close.tcl``; in the second pass
-  ``flow/eco_last.tcl``, with the design repair ahead of it) sizes the cells
-  of the paths that are still failing and repairs hold. Buffering and buffer
-  removal stop with RSZ-0074 on a routed database, so sizing is the only
-  structural move of the resizer there.
+  ``flow/eco_last.tcl``, with the design repair ahead of it) runs the frozen
+  build's closing round (``flow/close_round.tcl``) at a 30 ps setup margin.
+  Each input pin of a path below the margin at SS whose wire delay exceeds
+  40 ps gets a buffer halfway between the net's driver and the pin, on nets
+  of at most 8 loads. Then the cells of the failing paths are sized, but no
+  cell with a pin on a net whose cells span more than 50 um, since a resized
+  cell's nets are routed again and long ones come back on detours, and hold
+  is repaired. Buffering and buffer removal by the resizer stop with
+  RSZ-0074 on a routed database, so sizing and placed buffers are the only
+  structural moves there. The margin is above zero because the routed
+  result reads below the round's estimate (R29: +18.4 ps judged, -3.9 ps
+  routed).
 - The slew round (``flow/eco_slew.tcl``) puts a buffer halfway between a
   long net's driver and the loads over the slew limit, which the design repair
   gives up on there (RSZ-0075), then runs the closing round's repairs.
@@ -726,11 +734,12 @@ with nothing left for the threshold or leaf swaps):
 
 - The threshold swaps also take the driver of every net with a pin within
   10 ps of the slew limit at SS to its SLVT twin, whose faster edge needs no
-  new wire. The frozen build ends with the same stage (``5_5_swap``, paths
-  within 10 ps).
+  new wire. The frozen build runs the same stage (``5_5_swap``, paths
+  within 10 ps) after its closing round.
 - The mending round (``flow/eco_mend.tcl``) routes again the nets of every
-  short in its input (``scripts/find_shorts.py``, overlapping shapes of two
-  signal nets on one layer). The held route laid one short that the router
+  short in its input (``scripts/find_shorts.py``: overlapping shapes of two
+  signal nets on one layer, or of a net and a standard cell's obstruction or
+  another net's pin on M2 and above). The held route laid one short that the router
   did not report in R22 and one in R23, which sign-off's ``lvs`` and
   ``routing`` checks found (see Routing the ECO's changed nets below).
 - The clock leaf swaps (``flow/eco_skew.tcl``) take the clock leaf buffer
@@ -739,7 +748,16 @@ with nothing left for the threshold or leaf swaps):
   clock and keeps every wire. It is kept only where the worst setup slack at
   SS rises and the worst hold slack at FF does not fall. In R22 it took
   ``clock_group_5_leaf_16`` to RVT, which moved ``u_parser/offset[10]`` from
-  -4.1 to +7.9 ps, on a path that was SLVT throughout.
+  -4.1 to +7.9 ps, on a path that was SLVT throughout. The frozen build runs
+  the same stage (``5_6_skew``) after its threshold swaps.
+- The frozen build ends with its own mending round (``5_7_mend``,
+  ``flow/mend_round.tcl``): the ECO's mending round, and a move of the clock
+  pin of each register named in ``MEND_CLOCK_MOVES`` to the nearest leaf of
+  the free tree clocked 20 to 45 ps earlier at SS, then hold repair. In R29
+  the held route had kept a wire across the M2 shapes of a register that the
+  closing round sized, and ``u_rx/s_axis_tready`` was clocked 52.0 ps after
+  the port registers' mean at SS, which sign-off's clocks check allows to
+  50.
 
 Since R21 the engine, in the frozen build's repair round and last fixes and
 in every round of the ECO, keeps every wire that its edits did not make

@@ -7,6 +7,8 @@
 # same database, RVT gave +5.0 ps at SS worst (offset[10] +7.9 ps) and LVT +0.4 ps, hold at FF
 # unchanged at +5.1 ps.
 #
+# The frozen build runs the same stage (5_6_skew) after its threshold swaps.
+#
 # For each endpoint below SKEW_SETUP_MARGIN at the slow corner, in passes, the buffer that drives
 # the capture register's clock pin is tried at each slower twin. A swap is kept only if it raises
 # the worst setup slack at SS and leaves the worst hold slack at FF no lower than before the stage;

@@ -6,7 +6,7 @@
 # last round's routed result (its reports/<stage>_after.spef). R19's last rounds ended within a
 # picosecond of zero at SS on u_parser/sum_hold, captured by an LVT register (18.8 ps of setup).
 # A pass that leaves hold at the fast corner below zero is undone, and the stage stops. The frozen
-# build's last stage (5_5_swap) runs the same swaps on its last fixes.
+# build runs the same swaps (5_5_swap) after its closing round.
 #
 # Slew comes first: the driver of every net with a pin within SWAP_SLEW_MARGIN of the slew limit
 # at the slow corner goes to its SLVT twin, whose output edge is faster on the same wire. R21's

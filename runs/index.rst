@@ -323,6 +323,17 @@ overflow and DRC are only measured once a tree or routing exists.
      -
      - :doc:`r28_fault_mends`
 
+   * - R29
+     - 77c42cb, 67eb64a (on R28's database to the last fixes)
+     - frozen build: new closing round, threshold and leaf swaps, mending round; SIGNOFF PASS (28 passed); the ECO's first round stopped unconverged after four held attempts
+     - +3.4 (frozen)
+     - 0
+     - +5.4 (frozen)
+     - 0
+     - 0
+     - 9,284.2 (frozen), without macros
+     - :doc:`r29_both_builds`
+
 Files: ``placed.png`` is the placed layout of R03, ``r27_tree.png`` the
 clock tree of R27's trial tree stage (``make tree-picture``), ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own
@@ -330,16 +341,16 @@ and a legend of the colours and cell counts (drawn by
 ``scripts/units_picture.py`` through ``make units-picture`` on the placed
 database of R24's clean build),
 ``r20_parser_boxes.png`` the placed layout of R20's register-box trial in
-the same colours, ``final.png`` the routed layout of R21's frozen build and
+the same colours, ``final.png`` the routed layout of R29's frozen build and
 ``eco_final.png`` that of R23's ECO build (power nets hidden; ``6_final.png``
 of ``flow/final.tcl``, scaled to 1,000 pixels with ImageMagick's
 ``convert``), ``r09_worst_paths.txt``,
 ``r11_worst_paths.txt``, ``r13_worst_paths.txt``, ``r15_worst_paths.txt``,
 ``r17_worst_paths.txt``, ``r19_worst_paths.txt``, ``r21_worst_paths.txt``,
-``r22_worst_paths.txt`` and ``r23_worst_paths.txt`` the worst setup and hold
+``r22_worst_paths.txt``, ``r23_worst_paths.txt`` and ``r29_worst_paths.txt`` the worst setup and hold
 paths of those sign-off runs, ``r24_trial_worst_path.txt`` the worst setup
 path of R24's parser-box trial, and ``signoff.csv`` the figures that ``signoff
-run --record`` wrote (the ``dse`` rows in R21, the ``dse_eco`` rows in R23).
+run --record`` wrote (the ``dse`` rows in R29, the ``dse_eco`` rows in R23).
 ``r12_eco_changes.rst``, ``r16_eco_changes.rst``, ``r18_eco_changes.rst``,
 ``r19_eco_changes.rst``, ``r22_eco_changes.rst`` and ``r23_eco_changes.rst``
 are the ECO change reports that ``scripts/eco_report.py`` wrote in those

@@ -5,15 +5,14 @@ IPoE BNG. It adds option 82 to upstream DHCPv4 requests, wraps upstream DHCPv6
 in a Relay-Forward with an Interface-ID, learns bindings from ACK and Reply
 into a two-way cuckoo table of 1,024 entries, ages them out, and answers
 source-guard lookups at one a cycle with a six-cycle latency. It is one flat
-block of SystemVerilog on ASAP7 at 1.0 GHz: 67,162 placed cells and ten SRAM
+block of SystemVerilog on ASAP7 at 1.0 GHz: 67,802 placed cells and ten SRAM
 macros, from OpenROAD-flow-scripts synthesis through our own Tcl stages.
 
 ![routed layout](runs/final.png)
 
 ## State
 
-Main mends two faults of the RTL and one flow setting that release 1.0 has
-(R28, `runs/r28_fault_mends.rst`):
+Main mends two faults of the RTL and one flow setting that release 1.0 has:
 
 - a frame of one beat right behind another frame put the frame store out of
   step, so a later frame was written over one not yet sent;
@@ -25,85 +24,96 @@ Main mends two faults of the RTL and one flow setting that release 1.0 has
 
 The bench has a test for each RTL fault (`short_frames` in the
 `backpressure` run, `stash_renewal` in the `table_full` run), and both fail
-on release 1.0's RTL. Bench, coverage and mutants pass at main.
+on release 1.0's RTL (`runs/r28_fault_mends.rst`).
 
-**Neither build at main is signed off.** The frozen build was laid out again
-from the mended RTL in R28 through detailed route (0 violations), the repair
-round and the last fixes, which ended at -23.6 ps of setup at SS and -0.2 ps
-of hold at FF. The closing round added for it judged its routed result worse
-(-61.6 ps at SS) and refused it, so `make signoff` stops there at main. The
-ECO build was not rebuilt, and no sign-off run was made at main. The
-figures come from the run at 7b3a084; local CI passed on a fresh clone of
-that commit.
+**The frozen build at main is signed off**: `make signoff
+SIGNOFF_ARGS=--record` at 67eb64a laid it out from the mended RTL and its
+sign-off run gave SIGNOFF PASS with 28 checks passed (R28 to the last fixes,
+R29 from the closing round on, `runs/r29_both_builds.rst`). Its release run
+(`signoff run signoff/dse.toml --release`) is in the run record.
 
-Release 1.0 is commit 004f33d. Its release runs (`signoff run ...
---release`) of the frozen build `dse` and the late-kit ECO build `dse_eco`
-gave SIGNOFF PASS with 29 and 30 checks passed (R25,
-`runs/r25_release.rst`), and the tables below give its figures. It carries
-both RTL faults.
+**The late-kit ECO build at main is not signed off.** It was not rebuilt on
+the R29 frozen build within this work: its first round, started on that
+database, had not converged after four held attempts (128, 91, 101 and 167
+router markers, in one band of `u_parser` around three replaced `OA33x2`
+cells) when the run was stopped. The ECO figures below are release 1.0's, on the
+faulty RTL.
 
-Neither build is signed off against the specification's clock insertion
-and skew limits, which sign-off does not measure and our own check
-(`make clock-check`, `make eco-clock-check`) does. Release 1.0 reads
-399.4 ps of insertion and 97.4 ps of skew at SS (frozen) and 422.7 ps and
-102.5 ps (ECO), against 350 and 80. Three tree designs have missed: R09's
-own trunk, R11's three-buffer trunk with copied gates (365.4 ps and 69.4 ps,
-the best), which R13 repeated on a new placement, and a tree from the
-register centre with its own H-tree on M6 and M7 (R26, R27,
-`runs/r27_tree_trial.rst`), which misses at the tree stage. The plan's
-parser register span is also missed. Both items stand in `signoff/pending`.
+Release 1.0 is commit 004f33d. Its release runs of the frozen build `dse`
+and the late-kit ECO build `dse_eco` gave SIGNOFF PASS with 29 and 30 checks
+passed (R25, `runs/r25_release.rst`). It carries both RTL faults.
 
-## Targets of release 1.0
+Neither build meets the specification's clock insertion and skew limits,
+which sign-off does not measure and our own check (`make clock-check`,
+`make eco-clock-check`) does: 387.2 ps and 85.8 ps at SS (frozen, R29) and
+422.7 ps and 102.5 ps (ECO, release 1.0), against 350 and 80. Three tree
+designs have missed: R09's own trunk, R11's three-buffer trunk with copied
+gates (365.4 ps and 69.4 ps, the best), which R13 repeated on a new
+placement, and a tree from the register centre with its own H-tree on M6 and
+M7 (R26, R27, `runs/r27_tree_trial.rst`), which misses at the tree stage.
+The plan's parser register span is also missed. Both items stand in
+`signoff/pending`.
 
-| target (specification) | limit | frozen build | ECO build | state | run |
+## Targets
+
+| target (specification) | limit | frozen build (main, R29) | ECO build (release 1.0) | state | run |
 |---|---|---|---|---|---|
-| `clk` setup at SS, hold at FF | 1.0 GHz, 30/8 ps uncertainty | +1.0 ps, +5.0 ps | +6.8 ps, +5.1 ps | met | R25 |
-| `ring_clk`, ports, `shift` mode | budgets of the limits file | met at SS, TT, FF | met at SS, TT, FF | met | R25 |
-| clock insertion at SS | 350 ps | 399.4 ps | 422.7 ps | **missed** | R24 |
-| clock skew at SS | 80 ps | 97.4 ps | 102.5 ps | **missed** | R24 |
-| slew and capacitance | Liberty's limits | no pin over | no pin over | met | R25 |
-| DRC, LVS, equivalence | clean | clean | clean | met | R25 |
-| static IR drop | 2% per rail | 1.91% | 1.95% | met | R25 |
-| outline | 1.6:1, 52% at start | 235.008 x 146.88 um, 52.3% | same | met | R25 |
-| lookup latency, throughput | 6 cycles, 875 per 1,000 | 6, 969 | same RTL | met | R25 |
-| SLVT share | 32% of cells | 18.0% | 18.7% | met | R24 |
-| layers | signals M1 to M7 | M2 to M7 | same | met | R25 |
-| ECO banned cells | none | 263 (15 masters) | none | met | R24 |
+| `clk` setup at SS, hold at FF | 1.0 GHz, 30/8 ps uncertainty | +3.4 ps, +5.4 ps | +6.8 ps, +5.1 ps | met | R29, R25 |
+| `ring_clk`, ports, `shift` mode | budgets of the limits file | met at SS, TT, FF | met at SS, TT, FF | met | R29, R25 |
+| clock insertion at SS | 350 ps | 387.2 ps | 422.7 ps | **missed** | R29, R24 |
+| clock skew at SS | 80 ps | 85.8 ps | 102.5 ps | **missed** | R29, R24 |
+| slew and capacitance | Liberty's limits | no pin over | no pin over | met | R29, R25 |
+| DRC, LVS, equivalence | clean | clean | clean | met | R29, R25 |
+| static IR drop | 2% per rail | 1.95% | 1.95% | met | R29, R25 |
+| outline | 1.6:1, 52% at start | 235.008 x 146.88 um, 52.4% | same | met | R29, R25 |
+| lookup latency, throughput | 6 cycles, 875 per 1,000 | 6, 969 | 6, 969 (faulty RTL) | met | R29, R25 |
+| SLVT share | 32% of cells | 18.6% | 18.7% | met | R29, R24 |
+| layers | signals M1 to M7 | M2 to M7 | same | met | R29, R25 |
+| ECO banned cells | none | 273 (15 masters) | none | met | R29, R24 |
 | ECO changed instances | 10% | | 2.04% (1,371) | met | R25 |
 
 Clock figures come from our own check on each build's extraction, banned cells
-from `make eco-banned`, the SLVT share from the plan check; every other
-figure is sign-off's. Power on the workload run is 94.2 mW (frozen) and
-94.7 mW (ECO).
+from `scripts/banned_cells.py`, the SLVT share from the plan check; every
+other figure is sign-off's. Power on the workload run is 94.1 mW (frozen,
+R29) and 94.7 mW (ECO, R23). The frozen build has 67,802 placed cells.
 
-| plan figure | plan | frozen and ECO | state |
+| plan figure | plan | frozen (R29) | state |
 |---|---|---|---|
-| parser register group span | 64 um | 142.2 um (`u_parser/w1`) | missed, three attempts (R10, R20, R24) |
-| clock gate group span | 60 um | 59.9 um | met (R13) |
-| port registers near mean arrival | 50 ps | 38.4 ps, 38.5 ps | met (R21, R23) |
+| parser register group span | 64 um | 144.3 um (`u_parser/w0`) | missed, three attempts (R10, R20, R24) |
+| clock gate group span | 60 um | 59.6 um | met |
+| port registers near mean arrival | 50 ps | 47.9 ps | met; 38.4 ps on R21's tree, which R28's layout replaced |
 
 ## Known weaknesses
 
-- Mutants 24 and 98 survive (48 of 50 caught at main); they change
-  behaviour that the interface leaves free, 24 by reasoning on the learner's
-  timing, not by proof; `runs/r28_fault_mends.rst`, `runs/r13_closing.rst`.
+- The ECO build has not been laid out on the mended RTL; its first round on
+  R29's frozen build met router markers around three `OA33x2` replacements in
+  `u_parser` near (92.5, 54) um that its held attempts did not clear;
+  `runs/r29_both_builds.rst`.
+- Mutants 24 and 98 survive (48 of 50 caught); they change behaviour that
+  the interface leaves free, 24 by reasoning on the learner's timing, not by
+  proof; `runs/r28_fault_mends.rst`, `runs/r13_closing.rst`.
 - The new tests reach no renewal of an entry freed in the cycle after its
   compare, and their mixed stash rounds are random; `runs/r28_fault_mends.rst`.
 - The stash bound is statistical: the bench passes a kick limit of 1 (679
   per mille) and catches only the removal of kicks; `doc/plan.rst`,
   Throughput and learn rate.
-- The frozen build has +1.0 ps of setup at SS where the plan asks for the
+- The frozen build has +3.4 ps of setup at SS where the plan asks for the
   35 ps that the ECO's capacitance costs; `doc/plan.rst`, Margins kept for
   the ECO.
-- The global-route estimate is up to 67 ps optimistic on the worst
-  endpoint; `runs/r15_closing.rst`.
-- The router laid two shorts it did not report; the ECO's mending round finds
-  and reroutes them, the cause is unknown; `runs/r23_clean_and_edges.rst`.
-- The frozen build's rounds run through the ECO's driver
-  (`flow/eco_drive.tcl`, `eco_guides.tcl`) and closing round
-  (`flow/eco_close.tcl`) since R28, while the engine's own drive phase in
-  `flow/eco_round.tcl` stays unused by either build, and `eco_skew.tcl` serves
-  the ECO alone.
+- The repair rounds' routed results read below their own estimates (the
+  frozen closing round: +18.4 ps judged, -3.9 ps routed), and the
+  global-route estimate is up to 67 ps optimistic on the worst endpoint;
+  `runs/r29_both_builds.rst`, `runs/r15_closing.rst`.
+- The held route keeps untouched wires without checking them against cells
+  that a round resized; it laid one such short in R29 and two net-to-net
+  shorts in R22 and R23 that the router did not report. The mending rounds
+  (`flow/mend_round.tcl`, `flow/eco_mend.tcl`) find and reroute them
+  (`scripts/find_shorts.py`); the router-side cause is unknown.
+- The frozen build's mending round moves the clock pin of one named port
+  register (`MEND_CLOCK_MOVES`), chosen from sign-off's clocks check, not
+  found by the flow.
+- The engine's own drive phase in `flow/eco_round.tcl` is unused by either
+  build; both run it through `flow/eco_drive.tcl`.
 - SRAM timing and power rest on typical-only views with a doubled derate.
 - The RTL match of the ECO netlist holds 20 of 30,738 compare points by
   random simulation, not by proof; `runs/r23_clean_and_edges.rst`.
