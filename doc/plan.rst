@@ -664,6 +664,8 @@ reads -28.5 ps with the updated rules (R18, before its edits): 35.2 ps, so the
 frozen build is still about 29 ps short of the room this section asks for.
 R21's frozen build has +1.0 ps and reads -38.1 ps with the updated rules
 (39.1 ps; the ECO round's extraction before its edits), about 34 ps short.
+R29's frozen build has +3.4 ps and reads -28.1 ps with the updated rules
+(31.5 ps; the ECO round's extraction before its edits), about 32 ps short.
 
 - Clock: the frozen tree needs 15.5 ps of insertion and 8 ps of skew in hand,
   so at most 334 ps of insertion and 72 ps of skew at SS. R11 has 364.5 ps and

@@ -183,6 +183,12 @@ to the signed-off one. Then ``clock-check-fails``, ``round-wires``,
 ``make views-one`` on the signed-off database passed every view check
 (figures in the integration notes).
 
+The release run of the frozen build, ``signoff run signoff/dse.toml
+--release -j 5 --out <scratch>/rel/frozen`` at 67eb64a on the same
+database (exported before the stages above ran again), gave **SIGNOFF PASS
+dse: 29 passed** (not applicable: frozen, antenna, rebuilt, levels, faults)
+in about 34 minutes beside the other steps.
+
 ``runs/r29_worst_paths.txt`` holds the worst setup path at SS and the worst
 hold path at FF of this run.
 
@@ -208,3 +214,20 @@ The run was stopped there, during the fifth attempt, since the ECO's later
 rounds and its sign-off run could not end within this work. The ECO build at
 main has no database, sign-off run, views or picture; release 1.0's ECO
 build (R23, R25) is the last one, on the faulty RTL.
+
+Local CI (``.ci/run`` with an empty ``HOME``) printed ``ci: 10 passed, 0
+failed`` on a fresh clone of 67eb64a (about 20 minutes, beside the ECO) and
+again on a fresh clone of 4afe93d (20 min 29 s, beside the release run).
+
+Not done
+--------
+
+- The late-kit ECO build on the mended RTL: no routed database, sign-off
+  run, own ECO steps, views, picture or change report. Its clock estimate
+  mend (``flow/setup.tcl``, R28) has therefore not yet been exercised by an
+  ECO run. The cause of the first round's markers was not read beyond their
+  place.
+- No release run of an ECO build at main; release 1.0 stays the last
+  release of both builds.
+- The closing round's wire splits and long-net rule rest on one database
+  (R28's last fixes); the values 40 ps, 8 loads and 50 um were not swept.

@@ -30,11 +30,12 @@ on release 1.0's RTL (`runs/r28_fault_mends.rst`).
 SIGNOFF_ARGS=--record` at 67eb64a laid it out from the mended RTL and its
 sign-off run gave SIGNOFF PASS with 28 checks passed (R28 to the last fixes,
 R29 from the closing round on, `runs/r29_both_builds.rst`). Its release run
-(`signoff run signoff/dse.toml --release`) is in the run record.
+(`signoff run signoff/dse.toml --release`) on the same database gave SIGNOFF
+PASS with 29 checks passed. Local CI (`.ci/run` with an empty `HOME`) passed
+on a fresh clone of 4afe93d; later commits change documents only.
 
-**The late-kit ECO build at main is not signed off.** It was not rebuilt on
-the R29 frozen build within this work: its first round, started on that
-database, had not converged after four held attempts (128, 91, 101 and 167
+**The late-kit ECO build at main is not signed off.** It has not been
+rebuilt on the R29 frozen build: its first round, started on that database, had not converged after four held attempts (128, 91, 101 and 167
 router markers, in one band of `u_parser` around three replaced `OA33x2`
 cells) when the run was stopped. The ECO figures below are release 1.0's, on the
 faulty RTL.
@@ -130,10 +131,10 @@ ImageMagick (`make units-picture` only). `make model` installs Debian's
 
 | command | what it does | time and memory |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement, the early sign-off and the own checks with their bad cases | about 15 min |
-| `make signoff` | both builds from RTL, both sign-off runs and every own step | 3 h 36 min on 8 threads (R24); the detailed route takes 24 GB |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement, the early sign-off and the own checks with their bad cases | about 20 min (R29) |
+| `make signoff` | both builds from RTL, both sign-off runs and every own step | 3 h 36 min on 8 threads (R24); the detailed route takes 24 GB; at main the ECO's first round had not converged after 55 min (R29), so no whole run has ended |
 | `make views` | the hand-off views of both builds (GDS, LEF, Liberty a corner a session, netlists, SPEF, SDC) | minutes on a built folder |
-| `make eco-kit` | the late-kit ECO alone, on the frozen build | 1 h 28 min (R24) |
+| `make eco-kit` | the late-kit ECO alone, on the frozen build | 1 h 28 min (R24); not ended at main |
 
 Never run two detailed routes at once on 48 GB. The thread count is in every
 stage's key, so `make THREADS=4` on a built folder rebuilds from synthesis.
