@@ -211,7 +211,7 @@ on R29's frozen build:
   the markers was not read further.
 
 The run was stopped there, during the fifth attempt, since the ECO's later
-rounds and its sign-off run could not end within this work. The ECO build at
+rounds and its sign-off run could not have ended in the time left. The ECO build at
 main has no database, sign-off run, views or picture; release 1.0's ECO
 build (R23, R25) is the last one, on the faulty RTL.
 
