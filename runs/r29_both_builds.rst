@@ -207,8 +207,13 @@ on R29's frozen build:
   ``u_parser``, 70 to 110 um in x and 40 to 60 um in y, 98 of them within
   90 to 95 um and 51 to 56 um, mostly on M2. There the replacement split
   three banned ``OA33x2`` cells (``_12534_``, ``_12563_``, ``_12629_``) into
-  two ``OR3x1`` and an ``AND2x2`` each, on neighbouring rows. The cause of
-  the markers was not read further.
+  two ``OR3x1`` and an ``AND2x2`` each, on neighbouring rows. That band is
+  the channel between the frame store SRAM ``g_buffer[1]`` (top edge at
+  49.0 um, 79.4 to 112.7 um in x) and the table SRAMs above it (bottom
+  edges at 58.6 and 60.7 um), about 10 um high, which every parser signal
+  between the two macro rows crosses; its 10 um bins hold 29 to 38 um2 of
+  cells each in the frozen build (read by hand from the database). The
+  cause of the markers was not read further.
 
 The run was stopped there, during the fifth attempt, since the ECO's later
 rounds and its sign-off run could not have ended in the time left. The ECO build at
