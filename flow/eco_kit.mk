@@ -5,7 +5,15 @@
 ECO_BUILD := build/dse_eco
 ECO_LOGS := $(ECO_BUILD)/logs
 KIT_HOME := build/kit_home
-ECO_KIT_RUN = FLOW_HOME=$(abspath $(KIT_HOME)) BUILD_DIR=$(ROOT)/$(ECO_BUILD) $(ECO_HELD)
+# The ECO's held route takes up to 12 router rounds an attempt where the frozen build's rounds
+# take 6. The first round routes some 1,860 nets, many of them in the channel between the frame
+# store and the table SRAMs, where M4 is close to full. On R29's frozen build its first attempt
+# read 2,879, 771, 580, 227, 169, 149 and 128 markers over 6 rounds, and 107, 90, 89, 81, 69 and
+# 67 over the next 6, then 67 again; each later attempt of 6 rounds, which starts the router again
+# on fewer nets among more held wires, had ended higher (91, 101, 167). The router stops at the
+# first round without a marker, so the other rounds lose nothing by the higher limit.
+ECO_KIT_HELD := $(filter-out ECO_HELD_ITERATIONS=%,$(ECO_HELD)) ECO_HELD_ITERATIONS=12
+ECO_KIT_RUN = FLOW_HOME=$(abspath $(KIT_HOME)) BUILD_DIR=$(ROOT)/$(ECO_BUILD) $(ECO_KIT_HELD)
 KIT_FILES = $(KIT_DIR)/dont_use.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 
 .PHONY: eco-kit eco-signoff-run eco-clock-check eco-check-plan eco-scan-shift eco-scan-shift-fails \
@@ -19,15 +27,19 @@ $(KIT_HOME)/platforms/asap7: | $(KIT_DIR)/dont_use.txt
 	ln -sfn ../../kit $@
 
 # ECO STAGE KEYS
+# New cells whose box, grown by 1 um, has M2 covered to 0.24 or more (the mean cover of the channel
+# between the frame store and the table SRAMs, against 0.06 in the open core) get the routed
+# nets over them routed again in the first round (scripts/crowded_nets.py).
+ECO_CROWD := ECO_CROWD_FRACTION=0.24 ECO_CROWD_MARGIN=1.0
 $(ECO_BUILD)/5_3_fill.key: FORCE | $(BUILD)/6_final.odb $(KIT_DIR)/dont_use.txt
 	@$(KEY) $@ $(BUILD)/6_final.odb $(KIT_FILES) flow/eco_kit.tcl flow/eco_replace.tcl scripts/spef_drop.py \
-		$(ECO_ENGINE) flow/setup.tcl $(SDC) -- "$(ECO_HELD)" "$(THREADS)"
+		scripts/crowded_nets.py $(ECO_ENGINE) flow/setup.tcl $(SDC) -- "$(ECO_KIT_HELD)" "$(ECO_CROWD)" "$(THREADS)"
 
 # The last fixes' settings are part of their key.
 ECO_FIX_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 $(ECO_BUILD)/5_4_fix.key: $(ECO_BUILD)/5_3_fill.key FORCE
 	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_ENGINE) \
-		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
+		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 # The closing rounds aim 30 ps above zero, since their routed result reads below their estimate
 # (R29's frozen closing round: +18.4 ps judged, -3.9 ps routed; +10.5 and -8.6 ps at a margin
@@ -36,20 +48,20 @@ ECO_CLOSE_MARGINS := ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 CLOSE_WIRE_PS=40 CLOS
 	CLOSE_LONG_NET=50
 $(ECO_BUILD)/5_5_close.key: $(ECO_BUILD)/5_4_fix.key FORCE
 	@$(KEY) $@ $< flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 # A second pass of both rounds on the closing round's result.
 $(ECO_BUILD)/5_6_fix.key: $(ECO_BUILD)/5_5_close.key FORCE
 	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_ENGINE) \
-		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
+		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 $(ECO_BUILD)/5_7_close.key: $(ECO_BUILD)/5_6_fix.key FORCE
 	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 $(ECO_BUILD)/5_8_slew.key: $(ECO_BUILD)/5_7_close.key FORCE
 	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 ECO_SWAP_MARGIN := 5
 ECO_SWAP_SLEW_MARGIN := 10
@@ -58,7 +70,7 @@ $(ECO_BUILD)/5_9_swap.key: $(ECO_BUILD)/5_8_slew.key FORCE
 
 $(ECO_BUILD)/5_10_mend.key: $(ECO_BUILD)/5_9_swap.key FORCE
 	@$(KEY) $@ $< flow/eco_mend.tcl scripts/find_shorts.py $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_HELD)" "$(THREADS)"
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 ECO_SKEW_MARGIN := 5
 $(ECO_BUILD)/5_11_skew.key: $(ECO_BUILD)/5_10_mend.key FORCE
@@ -75,7 +87,7 @@ $(ECO_BUILD)/6_final.key: $(ECO_BUILD)/5_11_skew.key FORCE
 # only routed ECO database to that refusal).
 $(ECO_BUILD)/5_3_fill.odb: $(ECO_BUILD)/5_3_fill.key | $(KIT_HOME)/platforms/asap7 $(ECO_LOGS)
 	$(ECO_KIT_RUN) ECO_IN=$(ROOT)/$(BUILD)/6_final.odb ECO_OUT=$(ROOT)/$@ \
-		ECO_EDITS=$(ROOT)/flow/eco_kit.tcl ECO_BAN_LIST=$(abspath $(KIT_DIR))/dont_use.txt \
+		ECO_EDITS=$(ROOT)/flow/eco_kit.tcl ECO_BAN_LIST=$(abspath $(KIT_DIR))/dont_use.txt $(ECO_CROWD) \
 		ECO_SPEF= ECO_RULES= ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
 		$(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(ECO_LOGS)/5_3_fill.log || \
 	{ grep -q '^Error: .*eco: worse than before' $(ECO_LOGS)/5_3_fill.log && test -f $@ && \
@@ -230,8 +242,12 @@ endef
 
 .PHONY: eco-round-wires eco-fix-wires eco-close-wires eco-refix-wires eco-last-wires eco-slew-wires \
 	eco-mend-wires
+# The nets beside new cells under crowded M2 that the first round routes again on purpose count as
+# touched there.
 eco-round-wires: | $(ECO_LOGS)
-	$(call wire_diff,$(BUILD)/6_final.odb,5_3_fill,5_3_fill_rerouted,round_wires)
+	cat $(ECO_BUILD)/reports/5_3_fill_crowded.txt $(ECO_BUILD)/reports/5_3_fill_rerouted.txt \
+		> $(ECO_BUILD)/reports/5_3_fill_touched.txt
+	$(call wire_diff,$(BUILD)/6_final.odb,5_3_fill,5_3_fill_touched,round_wires)
 
 eco-fix-wires: | $(ECO_LOGS)
 	$(call fix_touched,5_4_fix)

@@ -32,3 +32,38 @@ foreach inst $frozen_cells {
 }
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 refresh_parasitics
+
+# NETS BESIDE NEW CELLS UNDER CROWDED M2
+# The routed nets with wires over the new cells where M2 is crowded (scripts/crowded_nets.py) lose
+# their wires and are routed again with the round's own nets, so that the held route may move them
+# off the new cells' pins. They are listed in the round's crowded.txt, which the round's wire
+# check counts as touched. The cells stand where the replacement put them, on the old cell's origin,
+# until the round legalizes them.
+set crowd_cells $::reports/${::name}_new_cells.txt
+set crowd_stream [open $crowd_cells w]
+foreach crowd_inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $::before [$crowd_inst getName]]} {
+    set crowd_box [$crowd_inst getBBox]
+    puts $crowd_stream "[$crowd_inst getName] [$crowd_box xMin] [$crowd_box yMin] [$crowd_box xMax] [$crowd_box yMax]"
+  }
+}
+close $crowd_stream
+set crowd_list $::reports/${::name}_crowded.txt
+exec openroad -no_init -no_splash -exit -python $::env(DSE_ROOT)/scripts/crowded_nets.py $::eco_in $crowd_cells \
+  $::env(ECO_CROWD_FRACTION) $::env(ECO_CROWD_MARGIN) $crowd_list >@ stdout 2>@ stderr
+set crowd_stream [open $crowd_list]
+foreach crowd_net [split [string trim [read $crowd_stream]] \n] {
+  if {$crowd_net eq ""} {
+    continue
+  }
+  set crowd_object [[ord::get_db_block] findNet $crowd_net]
+  if {$crowd_object eq "NULL"} {
+    error "eco_kit: no net $crowd_net"
+  }
+  set crowd_wire [$crowd_object getWire]
+  if {$crowd_wire ne "NULL"} {
+    odb::dbWire_destroy $crowd_wire
+  }
+  dict set ::regrouted $crowd_net 1
+}
+close $crowd_stream
