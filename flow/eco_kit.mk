@@ -121,15 +121,19 @@ endef
 
 ECO_FROZEN_DB := ECO_FROZEN=$(ROOT)/$(BUILD)/6_final.odb
 
+# The first round's routed nets are its touched nets and the nets beside new cells under crowded
+# M2 (scripts/crowded_nets.py), which it routed again on purpose.
 $(ECO_BUILD)/5_4_fix.odb: $(ECO_BUILD)/5_4_fix.key | $(ECO_BUILD)/5_3_fill.odb
+	cat $(ECO_BUILD)/reports/5_3_fill_crowded.txt $(ECO_BUILD)/reports/5_3_fill_rerouted.txt | sort -u \
+		> $(ECO_BUILD)/reports/5_3_fill_routed.txt
 	$(call eco_pass,eco_fix.tcl,5_3_fill.odb,$(ECO_FIX_MARGINS),\
-		$(ECO_FROZEN_DB) ECO_REROUTED=$(ROOT)/$(ECO_BUILD)/reports/5_3_fill_rerouted.txt,the last fixes')
+		$(ECO_FROZEN_DB) ECO_REROUTED=$(ROOT)/$(ECO_BUILD)/reports/5_3_fill_routed.txt,the last fixes')
 
 $(ECO_BUILD)/5_5_close.odb: $(ECO_BUILD)/5_5_close.key | $(ECO_BUILD)/5_4_fix.odb
 	$(call eco_pass,eco_close.tcl,5_4_fix.odb,$(ECO_CLOSE_MARGINS),,the closing round's)
 
 $(ECO_BUILD)/5_6_fix.odb: $(ECO_BUILD)/5_6_fix.key | $(ECO_BUILD)/5_5_close.odb
-	cut -d' ' -f1 $(ECO_BUILD)/reports/5_4_fix_detoured.txt | cat - $(ECO_BUILD)/reports/5_3_fill_rerouted.txt \
+	cut -d' ' -f1 $(ECO_BUILD)/reports/5_4_fix_detoured.txt | cat - $(ECO_BUILD)/reports/5_3_fill_routed.txt \
 		$(ECO_BUILD)/reports/5_4_fix_rerouted.txt $(ECO_BUILD)/reports/5_5_close_rerouted.txt | sort -u \
 		> $(ECO_BUILD)/reports/5_6_fix_earlier.txt
 	$(call eco_pass,eco_fix.tcl,5_5_close.odb,$(ECO_FIX_MARGINS),\
@@ -245,9 +249,9 @@ endef
 # The nets beside new cells under crowded M2 that the first round routes again on purpose count as
 # touched there.
 eco-round-wires: | $(ECO_LOGS)
-	cat $(ECO_BUILD)/reports/5_3_fill_crowded.txt $(ECO_BUILD)/reports/5_3_fill_rerouted.txt \
-		> $(ECO_BUILD)/reports/5_3_fill_touched.txt
-	$(call wire_diff,$(BUILD)/6_final.odb,5_3_fill,5_3_fill_touched,round_wires)
+	cat $(ECO_BUILD)/reports/5_3_fill_crowded.txt $(ECO_BUILD)/reports/5_3_fill_rerouted.txt | sort -u \
+		> $(ECO_BUILD)/reports/5_3_fill_routed.txt
+	$(call wire_diff,$(BUILD)/6_final.odb,5_3_fill,5_3_fill_routed,round_wires)
 
 eco-fix-wires: | $(ECO_LOGS)
 	$(call fix_touched,5_4_fix)
