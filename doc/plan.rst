@@ -795,7 +795,8 @@ too slow that way: 44 markers were left after 12 router rounds, which took
 attempt again began at 3,798 violations. In the ECO, an attempt's wires that
 are in no marker are copied into the next attempt's database. The next
 attempt then routes only the nets that were in a marker, held or not. Each
-attempt stops after 6 router rounds. An attempt that would reopen the same
+attempt of the ECO stops after 12 router rounds (6 in the frozen build's
+rounds). An attempt that would reopen the same
 nets as the one before it also reopens the routed nets within 0.4 um of its
 markers (``scripts/marker_neighbours.py``). Markers left after 6 attempts get
 one route that holds nothing. In R21's and R22's ECO rounds on the new frozen
@@ -810,6 +811,24 @@ in the held database, from which only the routed wires are copied. R23's
 first ECO round then ended its held route in three attempts (56, 3 and 0
 markers), with no route that holds nothing, and changed no wire of a net
 it did not touch (``make eco-round-wires``).
+
+The ECO's first round also routes again the nets beside new cells under
+crowded M2. On R29's frozen build its markers lay in the channel between the
+frame store SRAM ``g_buffer[1]`` and the table SRAMs above it, around three
+``OA33x2`` cells of ``u_parser`` that the replacement split into two
+``OR3x1`` and an ``AND2x2`` each. There held wires cover about a quarter of
+M2 (0.06 in the open core) and M4 is close to full, so the new cells' pins
+were reachable only through the few tracks left: 73 of the 81 markers after
+10 router rounds lay between a routed net and a held one, and attempts that
+reopened only the nets in markers ended with 128, 91, 101 and 167 markers.
+``scripts/crowded_nets.py`` lists every signal net with a shape on M1 to M3
+within 1 um of a new cell whose box, grown by that 1 um, has M2 covered to
+0.24 or more; clock nets are left out. The round takes their wires off and
+routes them with its own nets, and they count as routed by the round in
+``make eco-round-wires`` and in the last fixes' detour check. In R30 that
+was 25 of 655 new cells and 594 nets, and the held route ended in five
+attempts (82, 8, 4, 4 and 0 markers) in 62 minutes, with no route that
+holds nothing.
 
 The held route has twice laid a short that the router did not report: a
 via of a routed net at a pin of a changed cell, on the M2 wire of a held net
