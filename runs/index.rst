@@ -334,6 +334,17 @@ overflow and DRC are only measured once a tree or routing exists.
      - 9,284.2 (frozen), without macros
      - :doc:`r29_both_builds`
 
+   * - R30
+     - 87629fc, f1caaf8 (ECO on R29's frozen build)
+     - late-kit ECO: first round converges with the nets over crowded new cells routed again (0 markers); the last fixes end on one M6 marker and the unheld route stops (DRT-1231); frozen SIGNOFF PASS again (28 passed)
+     - -82.2 (ECO first round)
+     - 46
+     - -6.3 (ECO first round)
+     - 1
+     - 21 slew pins
+     - not read
+     - :doc:`r30_eco_first_round`
+
 Files: ``placed.png`` is the placed layout of R03, ``r27_tree.png`` the
 clock tree of R27's trial tree stage (``make tree-picture``), ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own

@@ -34,11 +34,18 @@ R29 from the closing round on, `runs/r29_both_builds.rst`). Its release run
 PASS with 29 checks passed. Local CI (`.ci/run` with an empty `HOME`) passed
 on a fresh clone of 4afe93d; later commits change documents only.
 
-**The late-kit ECO build at main is not signed off.** It has not been
-rebuilt on the R29 frozen build: its first round, started on that database, had not converged after four held attempts (128, 91, 101 and 167
-router markers, in one band of `u_parser` around three replaced `OA33x2`
-cells) when the run was stopped. The ECO figures below are release 1.0's, on the
-faulty RTL.
+**The late-kit ECO build at main is not signed off.** Its first round now
+converges on R29's frozen build (R30, `runs/r30_eco_first_round.rst`): it
+also routes again the 594 nets over new cells under crowded M2
+(`scripts/crowded_nets.py`), and its held route ended with 0 markers after
+five attempts, at -82.2 ps of setup at SS and -6.3 ps of hold at FF. The
+next round (the last fixes, `5_4_fix`) kept one M6 marker through six held
+attempts, and its route that holds nothing stopped on a pin without an
+access point (DRT-1231), so `make eco-kit` stops there. The ECO figures
+below are release 1.0's, on the faulty RTL. `make signoff-run
+SIGNOFF_ARGS=--record` at 87629fc gave the frozen build SIGNOFF PASS again
+(28 passed, the same figures); local CI passed on a fresh clone of e05ff74
+("ci: 10 passed, 0 failed", 950 s).
 
 Release 1.0 is commit 004f33d. Its release runs of the frozen build `dse`
 and the late-kit ECO build `dse_eco` gave SIGNOFF PASS with 29 and 30 checks
@@ -86,10 +93,11 @@ R29) and 94.7 mW (ECO, R23). The frozen build has 67,802 placed cells.
 
 ## Known weaknesses
 
-- The ECO build has not been laid out on the mended RTL; its first round on
-  R29's frozen build met router markers around three `OA33x2` replacements in
-  `u_parser` near (92.5, 54) um that its held attempts did not clear;
-  `runs/r29_both_builds.rst`.
+- The ECO build has not been laid out on the mended RTL: its second round
+  (`5_4_fix`) ends on one M6 short between `u_parser/_02166_` and
+  `u_parser/_07679_` near (79.6, 43.9) um that six held attempts did not
+  clear, and the unheld last route then stops with DRT-1231;
+  `runs/r30_eco_first_round.rst`.
 - Mutants 24 and 98 survive (48 of 50 caught); they change behaviour that
   the interface leaves free, 24 by reasoning on the learner's timing, not by
   proof; `runs/r28_fault_mends.rst`, `runs/r13_closing.rst`.
