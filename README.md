@@ -140,9 +140,9 @@ ImageMagick (`make units-picture` only). `make model` installs Debian's
 | command | what it does | time and memory |
 |---|---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement, the early sign-off and the own checks with their bad cases | about 20 min (R29) |
-| `make signoff` | both builds from RTL, both sign-off runs and every own step | 3 h 36 min on 8 threads (R24); the detailed route takes 24 GB; at main the ECO's first round had not converged after 55 min (R29), so no whole run has ended |
+| `make signoff` | both builds from RTL, both sign-off runs and every own step | 3 h 36 min on 8 threads (R24); the detailed route takes 24 GB; at main the ECO stops in its last fixes (R30), so no whole run has ended |
 | `make views` | the hand-off views of both builds (GDS, LEF, Liberty a corner a session, netlists, SPEF, SDC) | minutes on a built folder |
-| `make eco-kit` | the late-kit ECO alone, on the frozen build | 1 h 28 min (R24); not ended at main |
+| `make eco-kit` | the late-kit ECO alone, on the frozen build | 1 h 28 min (R24); at main it stops in the last fixes, after a first round of 62 min (R30) |
 
 Never run two detailed routes at once on 48 GB. The thread count is in every
 stage's key, so `make THREADS=4` on a built folder rebuilds from synthesis.
