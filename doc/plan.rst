@@ -830,6 +830,23 @@ was 25 of 655 new cells and 594 nets, and the held route ended in five
 attempts (82, 8, 4, 4 and 0 markers) in 62 minutes, with no route that
 holds nothing.
 
+The ECO's rounds after the first run ``flow/eco_kit_drive.tcl``, the same
+drive with one rule changed: when the route that holds nothing stops with
+DRT-1231 on a pin without an access point, the nets of such pins lose their
+wires and that route starts again, up to four times. That route lays out pin
+access for every cell, and on R29's frozen build it stopped on the scan
+input of ``u_ring_node/state[0]``, which no round had touched, after the
+last fixes' held attempts had left one M6 short beside the top left corner
+of the frame store SRAM ``g_buffer[1]``. There the held attempts do not
+clear the marker: with 6 or 12 attempts one routed net met a different held
+net in each, two of them in turn over the last eight, so no attempt repeated
+the one before and no neighbour was reopened; and reopening the neighbours
+within 0.4 um of the markers whenever a net came back made it worse (2
+markers became 10 to 16 after two such attempts). The frozen build's rounds
+and the ECO's first round keep ``flow/eco_drive.tcl``, so that their built
+stages are not redone for a rule they did not need; the two files share most
+of their lines until the frozen build is next rebuilt from its repair round.
+
 The held route has twice laid a short that the router did not report: a
 via of a routed net at a pin of a changed cell, on the M2 wire of a held net
 (R22 and R23, one each). The ECO's mending round (``flow/eco_mend.tcl``,

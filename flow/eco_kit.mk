@@ -14,13 +14,10 @@ KIT_HOME := build/kit_home
 # first round without a marker, so the other rounds lose nothing by the higher limit.
 ECO_KIT_HELD := $(filter-out ECO_HELD_ITERATIONS=%,$(ECO_HELD)) ECO_HELD_ITERATIONS=12
 ECO_KIT_RUN = FLOW_HOME=$(abspath $(KIT_HOME)) BUILD_DIR=$(ROOT)/$(ECO_BUILD) $(ECO_KIT_HELD)
-# The rounds after the first one take up to 12 held attempts where the first takes 6. On R29's
-# frozen build the last fixes' held attempts read 15, 2, 2, 1, 1 and 1 markers: from the third on,
-# one routed net (u_parser/_07679_, beside the frame store's left edge) met a different held net
-# on M6 in each attempt, so each attempt freed one more neighbour and none repeated the one
-# before. After the last held attempt the route that holds nothing stopped on a pin that no round
-# had touched (DRT-1231 on the scan input of u_ring_node/state[0]).
-ECO_LATE_HELD := ECO_HELD_ATTEMPTS=12
+# The rounds after the first run the repair engine through flow/eco_kit_drive.tcl, whose route that
+# holds nothing starts again after DRT-1231 (see there); the first round keeps flow/eco_drive.tcl,
+# as the frozen build does.
+ECO_KIT_ENGINE := $(filter-out flow/eco_drive.tcl,$(ECO_ENGINE)) flow/eco_kit_drive.tcl
 KIT_FILES = $(KIT_DIR)/dont_use.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules
 
 .PHONY: eco-kit eco-signoff-run eco-clock-check eco-check-plan eco-scan-shift eco-scan-shift-fails \
@@ -45,8 +42,8 @@ $(ECO_BUILD)/5_3_fill.key: FORCE | $(BUILD)/6_final.odb $(KIT_DIR)/dont_use.txt
 # The last fixes' settings are part of their key.
 ECO_FIX_MARGINS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
 $(ECO_BUILD)/5_4_fix.key: $(ECO_BUILD)/5_3_fill.key FORCE
-	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_ENGINE) \
-		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_KIT_HELD)" "$(ECO_LATE_HELD)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_KIT_ENGINE) \
+		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 # The closing rounds aim 30 ps above zero, since their routed result reads below their estimate
 # (R29's frozen closing round: +18.4 ps judged, -3.9 ps routed; +10.5 and -8.6 ps at a margin
@@ -54,21 +51,21 @@ $(ECO_BUILD)/5_4_fix.key: $(ECO_BUILD)/5_3_fill.key FORCE
 ECO_CLOSE_MARGINS := ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=5 CLOSE_WIRE_PS=40 CLOSE_SPLIT_FANOUT=8 \
 	CLOSE_LONG_NET=50
 $(ECO_BUILD)/5_5_close.key: $(ECO_BUILD)/5_4_fix.key FORCE
-	@$(KEY) $@ $< flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(ECO_LATE_HELD)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_close.tcl flow/close_round.tcl $(ECO_KIT_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 # A second pass of both rounds on the closing round's result.
 $(ECO_BUILD)/5_6_fix.key: $(ECO_BUILD)/5_5_close.key FORCE
-	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_ENGINE) \
-		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_KIT_HELD)" "$(ECO_LATE_HELD)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_fix.tcl flow/fix_round.tcl flow/skew_pads.tcl $(ECO_KIT_ENGINE) \
+		scripts/detoured_nets.py scripts/spef_drop.py flow/setup.tcl $(SDC) -- "$(ECO_FIX_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 $(ECO_BUILD)/5_7_close.key: $(ECO_BUILD)/5_6_fix.key FORCE
-	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(ECO_LATE_HELD)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_last.tcl flow/eco_close.tcl flow/close_round.tcl $(ECO_KIT_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 $(ECO_BUILD)/5_8_slew.key: $(ECO_BUILD)/5_7_close.key FORCE
-	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl flow/close_round.tcl $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(ECO_LATE_HELD)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_slew.tcl flow/eco_close.tcl flow/close_round.tcl $(ECO_KIT_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 ECO_SWAP_MARGIN := 5
 ECO_SWAP_SLEW_MARGIN := 10
@@ -76,8 +73,8 @@ $(ECO_BUILD)/5_9_swap.key: $(ECO_BUILD)/5_8_slew.key FORCE
 	@$(KEY) $@ $< flow/eco_swap.tcl flow/setup.tcl $(SDC) -- "$(ECO_SWAP_MARGIN)" "$(ECO_SWAP_SLEW_MARGIN)" "$(THREADS)"
 
 $(ECO_BUILD)/5_10_mend.key: $(ECO_BUILD)/5_9_swap.key FORCE
-	@$(KEY) $@ $< flow/eco_mend.tcl scripts/find_shorts.py $(ECO_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
-		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(ECO_LATE_HELD)" "$(THREADS)"
+	@$(KEY) $@ $< flow/eco_mend.tcl scripts/find_shorts.py $(ECO_KIT_ENGINE) scripts/spef_drop.py flow/setup.tcl $(SDC) \
+		-- "$(ECO_CLOSE_MARGINS)" "$(ECO_KIT_HELD)" "$(THREADS)"
 
 ECO_SKEW_MARGIN := 5
 $(ECO_BUILD)/5_11_skew.key: $(ECO_BUILD)/5_10_mend.key FORCE
@@ -119,9 +116,9 @@ $(ECO_BUILD)/5_3_fill.odb: $(ECO_BUILD)/5_3_fill.key | $(KIT_HOME)/platforms/asa
 #
 # $(call eco_pass,EDITS,INPUT,MARGINS,EXTRA SETTINGS,WHAT)
 define eco_pass
-	$(ECO_KIT_RUN) $(ECO_LATE_HELD) $(3) ECO_IN=$(ROOT)/$(ECO_BUILD)/$(2) ECO_OUT=$(ROOT)/$@ \
+	$(ECO_KIT_RUN) $(3) ECO_IN=$(ROOT)/$(ECO_BUILD)/$(2) ECO_OUT=$(ROOT)/$@ \
 		ECO_EDITS=$(ROOT)/flow/$(1) ECO_SPEF= ECO_RULES= $(4) \
-		$(OPENROAD) flow/eco_drive.tcl 2>&1 | tee $(ECO_LOGS)/$(basename $(notdir $@)).log || \
+		$(OPENROAD) flow/eco_kit_drive.tcl 2>&1 | tee $(ECO_LOGS)/$(basename $(notdir $@)).log || \
 	{ grep -q '^Error: .*eco: worse than before' $(ECO_LOGS)/$(basename $(notdir $@)).log && test -f $@ && \
 	  echo "eco-kit: $(5) routed result is kept although the round judges it worse than its input"; }
 endef
