@@ -345,6 +345,17 @@ overflow and DRC are only measured once a tree or routing exists.
      - not read
      - :doc:`r30_eco_first_round`
 
+   * - R31
+     - cb5fdcf, c385159 (ECO on R29's frozen build, from R30's first round)
+     - late-kit ECO's last fixes: 6 or 12 held attempts end on one M6 marker; reopening the markers' neighbours ends on 10 to 16; the route that holds nothing starts again after DRT-1231 and was at 13 violations after 3 router rounds, not yet ended
+     - not read
+     -
+     - not read
+     -
+     - 1 marker (held attempts)
+     - not read
+     - :doc:`r31_eco_last_fixes`
+
 Files: ``placed.png`` is the placed layout of R03, ``r27_tree.png`` the
 clock tree of R27's trial tree stage (``make tree-picture``), ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own

@@ -34,18 +34,25 @@ R29 from the closing round on, `runs/r29_both_builds.rst`). Its release run
 PASS with 29 checks passed. Local CI (`.ci/run` with an empty `HOME`) passed
 on a fresh clone of 4afe93d; later commits change documents only.
 
-**The late-kit ECO build at main is not signed off.** Its first round now
+**The late-kit ECO build at main is not signed off.** Its first round
 converges on R29's frozen build (R30, `runs/r30_eco_first_round.rst`): it
 also routes again the 594 nets over new cells under crowded M2
 (`scripts/crowded_nets.py`), and its held route ended with 0 markers after
 five attempts, at -82.2 ps of setup at SS and -6.3 ps of hold at FF. The
-next round (the last fixes, `5_4_fix`) kept one M6 marker through six held
-attempts, and its route that holds nothing stopped on a pin without an
-access point (DRT-1231), so `make eco-kit` stops there. The ECO figures
-below are release 1.0's, on the faulty RTL. `make signoff-run
-SIGNOFF_ARGS=--record` at 87629fc gave the frozen build SIGNOFF PASS again
-(28 passed, the same figures); local CI passed on a fresh clone of e05ff74
-("ci: 10 passed, 0 failed", 950 s).
+next round (the last fixes, `5_4_fix`) keeps one M6 short beside the top
+left corner of the frame store SRAM `g_buffer[1]` through its held
+attempts, with 6 or 12 of them, and two rules that reopened the markers'
+neighbours made it worse (R31, `runs/r31_eco_last_fixes.rst`). The rounds
+after the first now run `flow/eco_kit_drive.tcl`, whose route that holds
+nothing starts again after DRT-1231, where it stopped in R30. In R31 it did so once, on the same pin, and was
+at 13 violations after its third router round when this state was written
+(02:21 UTC on the run's clock); the later rounds, the ECO's sign-off, views
+and picture have not run at main.
+The ECO figures below are release 1.0's, on the faulty RTL. `make
+signoff-run SIGNOFF_ARGS=--record` at 87629fc gave the frozen build SIGNOFF
+PASS again (28 passed, the figures of R29); local CI passed on a fresh clone
+of c385159 ("ci: 10 passed, 0 failed", 21 min, beside the ECO's route); the
+commits after it change documents only.
 
 Release 1.0 is commit 004f33d. Its release runs of the frozen build `dse`
 and the late-kit ECO build `dse_eco` gave SIGNOFF PASS with 29 and 30 checks
@@ -94,10 +101,14 @@ R29) and 94.7 mW (ECO, R23). The frozen build has 67,802 placed cells.
 ## Known weaknesses
 
 - The ECO build has not been laid out on the mended RTL: its second round
-  (`5_4_fix`) ends on one M6 short between `u_parser/_02166_` and
-  `u_parser/_07679_` near (79.6, 43.9) um that six held attempts did not
-  clear, and the unheld last route then stops with DRT-1231;
-  `runs/r30_eco_first_round.rst`.
+  (`5_4_fix`) keeps one M6 short of `u_parser/_07679_` with a held net near
+  (79.6, 43.6) um through its held attempts, and needs the route that holds
+  nothing, which may move wires of nets that no round touched;
+  `runs/r31_eco_last_fixes.rst`.
+- The ECO's rounds after the first run `flow/eco_kit_drive.tcl`, which
+  repeats most of `flow/eco_drive.tcl` with one rule changed, so that the
+  frozen build's signed-off stages are not redone; the two become one when
+  the frozen build is next rebuilt from its repair round.
 - Mutants 24 and 98 survive (48 of 50 caught); they change behaviour that
   the interface leaves free, 24 by reasoning on the learner's timing, not by
   proof; `runs/r28_fault_mends.rst`, `runs/r13_closing.rst`.
@@ -142,7 +153,7 @@ ImageMagick (`make units-picture` only). `make model` installs Debian's
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement, the early sign-off and the own checks with their bad cases | about 20 min (R29) |
 | `make signoff` | both builds from RTL, both sign-off runs and every own step | 3 h 36 min on 8 threads (R24); the detailed route takes 24 GB; at main the ECO stops in its last fixes (R30), so no whole run has ended |
 | `make views` | the hand-off views of both builds (GDS, LEF, Liberty a corner a session, netlists, SPEF, SDC) | minutes on a built folder |
-| `make eco-kit` | the late-kit ECO alone, on the frozen build | 1 h 28 min (R24); at main it stops in the last fixes, after a first round of 62 min (R30) |
+| `make eco-kit` | the late-kit ECO alone, on the frozen build | 1 h 28 min (R24); at main not yet run to its end: a first round of 62 min (R30), and last fixes of over 70 min whose route that holds nothing was still running (R31) |
 
 Never run two detailed routes at once on 48 GB. The thread count is in every
 stage's key, so `make THREADS=4` on a built folder rebuilds from synthesis.
