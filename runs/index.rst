@@ -356,6 +356,17 @@ overflow and DRC are only measured once a tree or routing exists.
      - not read
      - :doc:`r31_eco_last_fixes`
 
+   * - R32
+     - 61981ff (both builds from an empty folder on a new build machine)
+     - frozen build to its last fixes (-56.5 ps at SS); the closing round judged -33.9 ps, read -55.1 ps routed with a worse total and refused its result; the global route differs from R28's, so the layout is new from there on
+     - -56.5 (last fixes)
+     - -751.0
+     - +5.0 (FF)
+     - 0
+     - 0 markers
+     - not read
+     - :doc:`r32_new_machine`
+
 Files: ``placed.png`` is the placed layout of R03, ``r27_tree.png`` the
 clock tree of R27's trial tree stage (``make tree-picture``), ``units.png`` the placed
 layout of R13 (kept by R15, R17 and R21) with each unit in a colour of its own

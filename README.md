@@ -5,10 +5,11 @@ IPoE BNG. It adds option 82 to upstream DHCPv4 requests, wraps upstream DHCPv6
 in a Relay-Forward with an Interface-ID, learns bindings from ACK and Reply
 into a two-way cuckoo table of 1,024 entries, ages them out, and answers
 source-guard lookups at one a cycle with a six-cycle latency. It is one flat
-block of SystemVerilog on ASAP7 at 1.0 GHz: 67,802 placed cells and ten SRAM
-macros, from OpenROAD-flow-scripts synthesis through our own Tcl stages.
+block of SystemVerilog on ASAP7 at 1.0 GHz: 67,802 placed cells in R29 and
+ten SRAM macros, from OpenROAD-flow-scripts synthesis through our own Tcl
+stages.
 
-![routed layout](runs/final.png)
+![routed layout of R29's frozen build](runs/final.png)
 
 ## State
 
@@ -26,33 +27,36 @@ The bench has a test for each RTL fault (`short_frames` in the
 `backpressure` run, `stash_renewal` in the `table_full` run), and both fail
 on release 1.0's RTL (`runs/r28_fault_mends.rst`).
 
-**The frozen build at main is signed off**: `make signoff
-SIGNOFF_ARGS=--record` at 67eb64a laid it out from the mended RTL and its
-sign-off run gave SIGNOFF PASS with 28 checks passed (R28 to the last fixes,
-R29 from the closing round on, `runs/r29_both_builds.rst`). Its release run
-(`signoff run signoff/dse.toml --release`) on the same database gave SIGNOFF
-PASS with 29 checks passed. Local CI (`.ci/run` with an empty `HOME`) passed
-on a fresh clone of 4afe93d; later commits change documents only.
+**The frozen build was signed off in R29, and no database of it exists now.**
+`make signoff SIGNOFF_ARGS=--record` at 67eb64a laid it out from the mended
+RTL and its sign-off run gave SIGNOFF PASS with 28 checks passed (R28 to the
+last fixes, R29 from the closing round on, `runs/r29_both_builds.rst`); its
+release run gave SIGNOFF PASS with 29, and `make signoff-run` at 87629fc 28
+again. That database was built on an earlier build machine and did not
+reach the present one. Here `make` from an empty folder at 61981ff gives
+R28's synthesis (54,190 cells) and tree (-0.5 ps of setup at SS), but a
+different global route (overflow cleared after 14 extra rounds and -135.9
+ps of setup at SS after its repair, against 19 and -114.8 ps), and so a
+new layout from there on; a second run of that stage here repeated its own
+result (R32, `runs/r32_new_machine.rst`). The new frozen build stops at
+its closing round (`5_4_close`): from -56.5 ps of setup at SS after the last
+fixes, the round judged its edits at -33.9 ps, read -55.1 ps with a worse
+total once routed, and refused its result. It has no sign-off run. The
+frozen figures below are R29's.
 
-**The late-kit ECO build at main is not signed off.** Its first round
-converges on R29's frozen build (R30, `runs/r30_eco_first_round.rst`): it
-also routes again the 594 nets over new cells under crowded M2
-(`scripts/crowded_nets.py`), and its held route ended with 0 markers after
-five attempts, at -82.2 ps of setup at SS and -6.3 ps of hold at FF. The
-next round (the last fixes, `5_4_fix`) keeps one M6 short beside the top
-left corner of the frame store SRAM `g_buffer[1]` through its held
-attempts, with 6 or 12 of them, and two rules that reopened the markers'
-neighbours made it worse (R31, `runs/r31_eco_last_fixes.rst`). The rounds
-after the first now run `flow/eco_kit_drive.tcl`, whose route that holds
-nothing starts again after DRT-1231, where it stopped in R30. In R31 it did so once, on the same pin, and was
-at 13 violations after its third router round when this state was written
-(02:21 UTC on the run's clock); the later rounds, the ECO's sign-off, views
-and picture have not run at main.
-The ECO figures below are release 1.0's, on the faulty RTL. `make
-signoff-run SIGNOFF_ARGS=--record` at 87629fc gave the frozen build SIGNOFF
-PASS again (28 passed, the figures of R29); local CI passed on a fresh clone
-of c385159 ("ci: 10 passed, 0 failed", 21 min, beside the ECO's route); the
-commits after it change documents only.
+**The late-kit ECO build at main is not signed off.** On R29's frozen
+build its first round converged (R30, `runs/r30_eco_first_round.rst`) and
+its last fixes kept one M6 short beside the frame store SRAM `g_buffer[1]`
+through their held attempts, after which the route that holds nothing was
+still running when that build folder was lost (R31,
+`runs/r31_eco_last_fixes.rst`). It has to be laid out again on the frozen
+build made here. The last ECO build that finished and passed sign-off is
+release 1.0's (004f33d), which carries both RTL faults and the old clock
+wire estimate; the ECO figures below are its own.
+
+Local CI (`.ci/run` with an empty `HOME`) passed on a fresh clone of
+61981ff on the present machine ("ci: 10 passed, 0 failed", 29 min 29 s,
+beside the layout run); the commits after it change documents only.
 
 Release 1.0 is commit 004f33d. Its release runs of the frozen build `dse`
 and the late-kit ECO build `dse_eco` gave SIGNOFF PASS with 29 and 30 checks
@@ -87,10 +91,12 @@ The plan's parser register span is also missed. Both items stand in
 | ECO banned cells | none | 273 (15 masters) | none | met | R29, R24 |
 | ECO changed instances | 10% | | 2.04% (1,371) | met | R25 |
 
-Clock figures come from our own check on each build's extraction, banned cells
-from `scripts/banned_cells.py`, the SLVT share from the plan check; every
-other figure is sign-off's. Power on the workload run is 94.1 mW (frozen,
-R29) and 94.7 mW (ECO, R23). The frozen build has 67,802 placed cells.
+The frozen column holds the figures of R29's database, which no longer
+exists (see State). Clock figures come from our own check on each build's
+extraction, banned cells from `scripts/banned_cells.py`, the SLVT share from
+the plan check; every other figure is sign-off's. Power on the workload run
+is 94.1 mW (frozen, R29) and 94.7 mW (ECO, R23). R29's frozen build had
+67,802 placed cells.
 
 | plan figure | plan | frozen (R29) | state |
 |---|---|---|---|
@@ -100,15 +106,23 @@ R29) and 94.7 mW (ECO, R23). The frozen build has 67,802 placed cells.
 
 ## Known weaknesses
 
-- The ECO build has not been laid out on the mended RTL: its second round
-  (`5_4_fix`) keeps one M6 short of `u_parser/_07679_` with a held net near
-  (79.6, 43.6) um through its held attempts, and needs the route that holds
-  nothing, which may move wires of nets that no round touched;
-  `runs/r31_eco_last_fixes.rst`.
+- The ECO build has not been laid out on the mended RTL. On R29's frozen
+  build its second round (`5_4_fix`) kept one M6 short of `u_parser/_07679_`
+  with a held net near (79.6, 43.6) um through its held attempts and needed
+  the route that holds nothing, which may move wires of nets that no round
+  touched; `runs/r31_eco_last_fixes.rst`.
+- The layout depends on the build machine, not only on the committed files
+  and the thread count: with R28's synthesis and tree figures, the present
+  machine's global route differs from R28's (R32). A signed-off database
+  that is lost cannot be built again as it was, and the signed-off figures
+  of R29 belong to a database that no longer exists.
+- On the present machine the detailed route takes 119 minutes (51 in R28),
+  so both builds from an empty folder, with the ECO's rounds, take longer
+  than one working session; `runs/r32_new_machine.rst`.
 - The ECO's rounds after the first run `flow/eco_kit_drive.tcl`, which
-  repeats most of `flow/eco_drive.tcl` with one rule changed, so that the
-  frozen build's signed-off stages are not redone; the two become one when
-  the frozen build is next rebuilt from its repair round.
+  repeats most of `flow/eco_drive.tcl` with one rule changed; the frozen
+  build's rounds, which R32 ran again, keep `flow/eco_drive.tcl`, so the
+  two can become one before those rounds next run.
 - Mutants 24 and 98 survive (48 of 50 caught); they change behaviour that
   the interface leaves free, 24 by reasoning on the learner's timing, not by
   proof; `runs/r28_fault_mends.rst`, `runs/r13_closing.rst`.
@@ -151,7 +165,7 @@ ImageMagick (`make units-picture` only). `make model` installs Debian's
 | command | what it does | time and memory |
 |---|---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement, the early sign-off and the own checks with their bad cases | about 20 min (R29) |
-| `make signoff` | both builds from RTL, both sign-off runs and every own step | 3 h 36 min on 8 threads (R24); the detailed route takes 24 GB; at main the ECO stops in its last fixes (R30), so no whole run has ended |
+| `make signoff` | both builds from RTL, both sign-off runs and every own step | 3 h 36 min on 8 threads (R24); on the present machine the frozen build takes 3 h 14 min to its detailed route and 48 min more for its repair round (R32); the detailed route takes 24 GB; at main no whole run has ended |
 | `make views` | the hand-off views of both builds (GDS, LEF, Liberty a corner a session, netlists, SPEF, SDC) | minutes on a built folder |
 | `make eco-kit` | the late-kit ECO alone, on the frozen build | 1 h 28 min (R24); at main not yet run to its end: a first round of 62 min (R30), and last fixes of over 70 min whose route that holds nothing was still running (R31) |
 
