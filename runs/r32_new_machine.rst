@@ -94,6 +94,21 @@ more to ``sum_hold[12]`` -27.7 among the 15 worst. On the worst path
   ``u_parser/net9603`` into a rebuffer and 114.9 ps in a wire into the
   block sum.
 
+The closing round's refused result
+----------------------------------
+
+Read by hand in the same way on the round's refused database
+(``5_4_close_refused.odb``) and its own extraction: the worst endpoints are
+unchanged (``sum_hold[19]`` -55.1 ps, ``sum_hold[18]`` -51.9,
+``offset[10]`` -49.3, ``ia_end[10]`` -45.1), and the worst path still spends
+68.9 ps from ``place9603`` through ``rebuffer19817`` and 72.6 ps from
+``place6829`` through ``place6828``. The round's log lists the wires over
+40 ps that it found on paths below its margin: it split three
+(``u_parser/net9546``, ``u_parser/net7110``, ``net5581``) and passed over
+``u_parser/net9512`` (41 loads), ``u_parser/net9510`` (46) and
+``u_parser/net9547`` (11) for their fanout. The two wires of the worst
+path are not among the pins it listed; why was not read.
+
 What follows
 ------------
 
@@ -114,7 +129,8 @@ Not run
 The frozen build's later stages (threshold swaps, clock leaf swaps, mending
 round, final), its sign-off run and own steps, and the whole late-kit ECO
 did not run, since ``make`` stopped at the refused closing round. Why this
-closing round lost 21.2 ps between its estimate and its route was not read.
+closing round lost 21.2 ps between its estimate and its route, and why it
+did not split the worst path's two long wires, was not read.
 
 Local CI on a fresh clone of 61981ff with an empty ``HOME``, beside the
 placement, the tree stage and the global route: ``ci: 10 passed, 0
