@@ -54,9 +54,10 @@ build made here. The last ECO build that finished and passed sign-off is
 release 1.0's (004f33d), which carries both RTL faults and the old clock
 wire estimate; the ECO figures below are its own.
 
-Local CI (`.ci/run` with an empty `HOME`) passed on a fresh clone of
-61981ff on the present machine ("ci: 10 passed, 0 failed", 29 min 29 s,
-beside the layout run); the commits after it change documents only.
+Local CI (`.ci/run` with an empty `HOME`) passed on the present machine on
+fresh clones of 61981ff (29 min 29 s, beside the layout run) and d75ed44
+("ci: 10 passed, 0 failed", 28 min 45 s, alone); the commits after it change
+documents only.
 
 Release 1.0 is commit 004f33d. Its release runs of the frozen build `dse`
 and the late-kit ECO build `dse_eco` gave SIGNOFF PASS with 29 and 30 checks
@@ -164,7 +165,7 @@ ImageMagick (`make units-picture` only). `make model` installs Debian's
 
 | command | what it does | time and memory |
 |---|---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement, the early sign-off and the own checks with their bad cases | about 20 min (R29) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants in sign-off, the flow through placement, the early sign-off and the own checks with their bad cases | about 20 min (R29); 28 min 45 s on the present machine (R32) |
 | `make signoff` | both builds from RTL, both sign-off runs and every own step | 3 h 36 min on 8 threads (R24); on the present machine the frozen build takes 3 h 14 min to its detailed route and 48 min more for its repair round (R32); the detailed route takes 24 GB; at main no whole run has ended |
 | `make views` | the hand-off views of both builds (GDS, LEF, Liberty a corner a session, netlists, SPEF, SDC) | minutes on a built folder |
 | `make eco-kit` | the late-kit ECO alone, on the frozen build | 1 h 28 min (R24); at main not yet run to its end: a first round of 62 min (R30), and last fixes of over 70 min whose route that holds nothing was still running (R31) |
